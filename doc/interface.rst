@@ -4,7 +4,7 @@ Chambal-DDP interface
 This document gives everything that is seen at the macro's ports and registers,
 and at the ports between a feeder and its tile. You can verify the macro from it
 without reading the RTL. The arithmetic and the table layout are in
-:doc:`specification`.
+the Chambal-DDP specification.
 
 Macro ports
 -----------

@@ -13,7 +13,8 @@ level (``ddp``) that holds the AHB-Lite register slave, the detector load path,
 eight feeders and sixteen 256x128 SRAMs. Each feeder keeps the prefix-sum table
 of one detector row on two SRAMs and answers its tile's table reads.
 
-The ports, registers and their behaviour are given in :doc:`interface`. This
+The ports, registers and their behaviour are given in the Chambal-DDP interface
+document. This
 document gives the arithmetic, the table layout, the pipeline, the clocks and
 resets, and the derivations of the main sizes.
 
@@ -177,8 +178,8 @@ one SRAM with probability (f - 2) / 2, and each conflict costs a cycle. Such a
 view runs at 2 / (1 + (f - 2) / 2) voxels a cycle, or 1.33 at f = 3.
 
 The workload is a fan-beam 512x512 slice whose projection fits the 1,024
-channels. Each of the eight views has its own angle, |scale| is between 0.5 and
-1.9 on every row, so every footprint stays under two channels, and N = 1,024.
+channels. Each of the eight views has its own angle, the magnitude of the scale
+is between 0.5 and 1.9 on every row, so every footprint stays under two channels, and N = 1,024.
 All eight tables are loaded before the first beat. The rate is measured from
 the first beat accepted at the west pins to the last beat out of the east pins.
 The required rate is 1.6 voxels a cycle with two lanes and 0.9 with one.
@@ -201,8 +202,8 @@ partly written table. A load for a feeder whose table is not free waits at the
 head of the load path and holds the loads behind it, so you load the feeders in
 the order in which their tiles finish (tile 0 first).
 
-A reload between slices costs about 8 x 256 cycles, about 2% of a 512x512
-slice, and the reloads of abutted macros overlap.
+A reload between slices costs about 8 x 256 beats at one beat per ``fclk``
+cycle, or 4,096 ``clk`` cycles, about 3% of a 512x512 slice of 131,584 cycles, and the reloads of abutted macros overlap.
 
 Clocks
 ------
@@ -258,7 +259,7 @@ What each reset does alone:
        stay ready and voxel traffic continues.
 
 After either reset, every load that did not complete (see LOAD_COUNT in
-:doc:`interface`) must be sent again from its first beat. The abutted macros of
+the interface document) must be sent again from its first beat. The abutted macros of
 an array share ``rst_n``, so a macro and its western neighbour are reset
 together.
 
@@ -297,3 +298,262 @@ The request loop between a tile and its feeder spends a credit at the tile
 request register and returns it from the feeder's issue, four cycles later at
 the earliest. REQUEST_DEPTH = 6 covers that and leaves two entries for
 conflicts. The parameter loop carries one entry a row and needs PARAM_DEPTH = 2.
+
+Floorplan
+---------
+
+The macro is one row of eight tiles along the stream, with each feeder and its
+two SRAMs directly north of its tile. The stream runs straight from the west
+edge to the east edge, and the reply bus of each feeder crosses only the middle
+band to reach its tile instead of running along the row.
+
+The tile is sized from its estimate of 24,000 cells. At about 0.11 um2 a cell
+and 12% more for scan, its cells take about 3,000 um2. At the starting
+utilization of 58% the tile needs about 5,200 um2, which is about 78 um along
+the stream by 67 um across it.
+
+Eight tiles with seven channels of 10 um and a port band of 5 um at each end
+make the die 704 um long. Its height is the sum of the bands below, 179 um.
+The outline is therefore close to 4:1, with the long side along the stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Height
+     - Contents
+   * - South port band
+     - 4 um
+     - buffers for the south pins
+   * - Tile row
+     - 67 um
+     - tiles 0 to 7 from west to east in R0, with 10 um channels and 5 um
+       port bands at the west and east edges
+   * - Middle band
+     - 8 um
+     - clock trunk, core reset pipeline, feeder request and reply registers
+   * - SRAM row
+     - 88 um
+     - in each column, SRAM A (MY), the feeder logic about 22 um wide and
+       SRAM B (R0)
+   * - North band
+     - 12 um
+     - AHB-Lite slave, register bridge, register file, load ingress and
+       dispatcher, with the north pins near the centre
+
+The fakeram_256x128 macro is 16.72 um wide and 84 um tall, with its pins on M4
+along one long edge and its read data at the south end. SRAM A is mirrored so
+that both SRAMs of a column face the feeder between them, and the read data
+pins sit nearest the tile. A column of the SRAM row then uses about 55 um of
+its 88 um pitch. The spare area is kept for decoupling capacitance and for
+buffers beside the SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routing
+     - Supplies
+     - Pins
+   * - Tile
+     - M1 to M5
+     - M1 rails and vertical M5 straps, which are the supply pins of the tile
+     - west and east stream pins on M4, the other pins on M5 at the north edge
+   * - Top
+     - M1 to M7
+     - horizontal M6 and vertical M7 straps over the whole die, the M7 straps
+       being the macro's supply pins
+     - west and east pins on M4, north and south pins on M5
+   * - Chip
+     - M8 and M9
+     - chip grid over the macro
+     -
+
+These figures come from the cell estimates. The first synthesis sets them
+again, and the outline is fixed at RTL freeze.
+
+Clock distribution
+------------------
+
+``clk`` enters at the centre of the south edge and rises through the channel
+between tiles 3 and 4 to the middle band. There a balanced binary trunk splits
+it three times, and its eight leaves sit at the column centres. With the
+floorplan above and x measured from the west edge, the root is at x = 352 um.
+The first branch points lie 176 um either side of it, the second 88 um either
+side of those, and the leaf of column k is at x = 44 + 88k um. Each leaf drives
+the clock pin of its tile and a local tree for the feeder and the two SRAMs.
+That local tree is balanced against the insertion inside the tile, as the
+timing view of the tile gives it. The trunk buffers are placed by script, and the
+trunk is routed on M6 and M7 with double width and spacing. ``fclk`` reaches
+only the north band, through the gap between columns 3 and 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the slow corner
+     - Plan
+     - Limit
+   * - ``clk`` pin to a tile clock pin (trunk)
+     - 300 ps
+     -
+   * - Tile clock pin to its flops
+     - 230 ps
+     -
+   * - Insertion, ``clk`` pin to any flop or SRAM
+     - 540 ps
+     - 590 ps
+   * - Physical skew over the flops and SRAMs of both levels
+     - 50 ps
+     -
+   * - Skew with 5% OCV
+     - 95 ps
+     - 100 ps
+
+The two levels add up to 530 ps, and the plan allows 540 ps to any flop or
+SRAM. Skew with OCV is the latest late arrival less the earliest early arrival.
+Two flops in different columns share only the pin, the port buffer and the rise
+to the trunk root, so about 450 ps of each path is not common. The 5% derates
+alone then spread the arrivals by 1.05 x 450 - 0.95 x 450 = 45 ps. Of the
+55 ps left, the plan gives 50 ps to the physical spread, 25 ps inside a tile and
+25 ps between the leaves and the SRAMs.
+
+The sign-off timing of the top counts the skew and insertion of its own
+registers only. Insertion and skew over both levels must therefore be measured
+on the flat timing of the routed macro.
+
+The SRAM wrapper launches the SRAM inputs on the falling clock edge. The SRAM
+captures them on the next rising edge (edge 2 of the read path), so its 50 ps
+hold requirement is met with half a cycle to spare and the SRAMs are clocked
+with the flops rather than late. The arbiter keeps the first half of the cycle.
+
+Power
+-----
+
+Static IR drop is at most 2% per rail. Because the drops of the two levels add,
+the tile is allowed 0.5% and the top 1.5%. Each SRAM is taken at 1.5 mW, which
+is 24 mW for the sixteen. The activity of the logic comes from the workload run
+of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails and straps
+     - Connection
+   * - Tile
+     - M1 rails, vertical M5 straps
+     - The M5 straps are the supply pins of the tile.
+   * - Top
+     - M1 rails, horizontal M6 and vertical M7 straps over the whole die
+     - M6 connects to the M5 straps of the tiles and to the supply pins of the
+       SRAMs on M4. The M7 straps are the supply pins of the macro.
+   * - Chip
+     - M8 and M9
+     - The chip grid connects to the M7 straps.
+
+The pitch and width of the straps are set in the power grid scripts and checked
+by the static IR-drop analysis of sign-off.
+
+Test
+----
+
+The macro has full scan with muxed scan flops in 20 chains, two in each tile and
+four in the top level. Their numbering is given in the Chambal-DDP interface,
+section Macro ports. No chain mixes clocks, and the chains need no lockup
+latch.
+
+- Clock gates take ``scan_en`` as their test enable, which lets the gated flops
+  shift.
+- No chain ends on the first stage of a synchronizer. That stage must drive only
+  the second stage, and a scan output taken from it would break the
+  synchronizer.
+- ``test_mode`` hands the reset pins to the logic in place of the outputs of
+  the reset synchronizers, so that the tester controls both resets.
+- The flops of the reset synchronizers have an asynchronous reset, and ASAP7 has
+  no scan flop with one. They stay out of the chains.
+- The SRAMs are not tested by scan, and the macro has no memory self-test.
+
+Scan flops replace the plain flops after the floorplan, and the chains are
+stitched by location after a first global placement.
+
+Verification plan
+-----------------
+
+The testbench is the host and both neighbours of the macro. It holds an AHB-Lite
+master and a load driver on ``fclk``, a west sender that spends one credit a
+beat, and an east receiver that returns credits at full rate or throttled. It
+computes each expected voxel from this specification, with the eight views
+applied from tile 0 and a saturation after each tile, and checks each voxel
+that leaves the east pins. It does not look inside the macro. A run passes when
+its last line is ``BENCH PASS`` and no assertion has failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - The workload of section Throughput, with every voxel checked, the rate
+       printed and the activity for power
+   * - ``+test=reload``
+     - Two slices back to back with the reload between them, loads in tile
+       order and in another order, the next slice's beats waiting when the
+       loads start, and a deadlock watchdog
+   * - ``+test=edges``
+     - Rows that run past both ends of the detector for N = 1,024 and for an
+       odd and an even N below it, negative scales and a scale of 0
+   * - ``+test=conflicts``
+     - Footprints over two channels, which cause bank conflicts, and east
+       back-pressure, with no beat lost or reordered
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic and both together, at the minimum length
+       and from a random start state. An access and a load beat in the first
+       cycle after each reset, the credit grant, LOST, LOAD_COUNT and the
+       resent loads
+   * - ``+test=crossings``
+     - A reset of each domain in each cycle of a register access and of a load
+       beat's crossing
+   * - ``+test=ahb``
+     - Every register, the ERROR responses, wait states, back-to-back transfers
+       and IDLE and BUSY transfers
+   * - ``+test=saturate``
+     - Partial sums driven to both 32-bit limits
+   * - ``+test=skew``
+     - The bench's neighbours leaving reset up to 12 cycles before and after the
+       macro, with every credit kept and the stream at full rate
+   * - ``+test=model``
+     - The case file written by the reference model, with the east output
+       checked word by word
+
+The workload run prints ``FIGURE voxels_per_cycle`` with the measured rate and
+``FIGURE lanes`` with the number of lanes. Sign-off compares the two with the
+required rate of section Throughput.
+
+The reference model in ``model/`` is a bit-exact Python version of this
+specification, from the row parameters and the division to the whole macro.
+Its self-test runs with ``python3 -m unittest discover -s model -v`` and checks
+hand-computed cases, among them the example of section Back-projection
+arithmetic, k >= N for an odd and an even N, the division limits, rounding of
+negative products, saturation and the table words of a small load. The model
+also writes the case file in ``tests/cases/`` that ``+test=model`` reads.
+Regenerate that file whenever you change the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL assertion
+     - Unit
+   * - An uncontended read reaches the feeder reply register two cycles after
+       the feeder request register, so four cycles from tile to tile
+     - feeder
+   * - No SRAM sees a read and a write in one cycle
+     - feeder
+   * - No load writes a ready table
+     - feeder
+   * - An ERROR response takes two cycles with ``ahb_hreadyout`` low in the
+       first, and IDLE and BUSY transfers get a zero-wait OKAY
+     - AHB-Lite slave
+   * - No FIFO is written when full or read when empty
+     - load FIFO, tile and feeder queues
+   * - No credit counter exceeds the depth of the queue that it counts
+     - tile

@@ -1,0 +1,204 @@
+Chambal-DDP design review
+=========================
+
+The architecture of Chambal-DDP was reviewed before any RTL was written. Each
+finding was worked out as a concrete case that fails on the plan as it then
+stood, and the plan and the specification were changed to remove it. Findings
+R1 to R7 come from that review. Findings S1 to S4 come from a second review,
+made by reading the specification.
+
+A finding is high when it gives wrong voxels, loses data or stops the stream in
+normal use, and medium when it misses a limit or corrupts data only after a
+reset. The last column names the testbench run (``+test=NAME``) or the RTL
+assertion that covers the finding. The table records that coverage, not its
+results. A finding whose covering run needs a routed layout is marked open until
+that layout exists.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Edge at the far end of the detector. With N = 1,024, origin 1000.0 and
+       scale 2.0, edge 12 lands at u = 1,024 and k = 1,024. A 10-bit index
+       wraps k to 0, and even with 11 bits word 512 falls at address 256,
+       which wraps to 0. P[1024] then reads as 0 and voxel 11 loses about the
+       whole row total. With N = 600 an edge at u = 700 reads word 350, which
+       the load never wrote, and returns the previous view's sums.
+     - High
+     - The index has 11 bits, the tile clamps u to [0, 1024], and the feeder
+       answers every k >= N with (P[N], P[N]) from word (N - 1) >> 1.
+     - ``+test=edges`` (N = 1,024 and an odd and an even N below it),
+       ``+test=model``
+   * - R2
+     - End of a view. The stream marks only the first beat of a row, so tile k
+       learns that its last row has ended only when the next slice's first beat
+       arrives, after tiles 0 to k - 1 have reloaded. If feeder 1's load is sent
+       before feeder 0's, it waits at the head of the load path for tile 1.
+       Tile 1 waits for a beat held in tile 0, and tile 0 waits for feeder 0's
+       load behind it. Sent in order, the reloads of the 128 tiles of an array
+       still run one after another at about 512 cycles each, about 65,000
+       cycles a slice. After the last slice no table is freed at all.
+     - High
+     - ``param_length`` gives the beats of each row and ``param_last`` marks
+       the last row of the view. The tile raises ``view_done`` when that row's
+       last beat leaves its east pins. A row marker that disagrees with the
+       length sets ROW_ERROR.
+     - ``+test=reload`` (loads in tile order and in another order, with a
+       deadlock watchdog and the rate of each slice)
+   * - R3
+     - Reads during a table load. The row generator pushed parameters whenever
+       the tile had credits. Row 0's parameters were ready about 30 cycles into
+       a 512-cycle load, and with the next beat already waiting, edges past
+       about channel 80 read the previous slice's sums. The integrator writes
+       both single-port SRAMs in every cycle of a load, so reads and writes
+       also collided.
+     - High
+     - Each table is free, loading or ready. A load starts only on a free
+       table, and row parameters are pushed only for a ready one.
+     - ``+test=reload`` with the next slice's beats waiting when the load
+       starts. Feeder assertions that no SRAM sees a read and a write in one
+       cycle and that no load writes a ready table.
+   * - R4
+     - Reset synchronizers for the other domain. An ``fclk`` edge at 0 ns
+       toggles a register write request, and the first ``clk`` stage catches it
+       at 0.5 ns. ``frst_n`` falls at 0.7 ns and clears the request with its
+       held address and data. The core side fires at 1.5 ns with the cleared
+       address and data, and the toggle's return to 0 at 2.5 ns looks like a
+       second request. After ``rst_n`` fell, ``load_ready`` also stayed high
+       for two or three ``fclk`` edges while the feeders were in reset.
+     - High
+     - Each reset has a synchronizer in each domain, four in all, and both
+       sides of every crossing are held in reset while either reset is
+       asserted. In the other domain the reset acts on a clock edge (S3), so
+       the ports close on the second ``fclk`` edge after ``rst_n`` falls. Beats
+       accepted before that edge are dropped and are not counted as completed
+       loads.
+     - ``+test=crossings`` (a reset of each domain in each cycle of a register
+       access and of a load beat's crossing), ``+test=resets`` (an access and a
+       load beat in the first cycle after each reset)
+   * - R5
+     - Stale beats after a reset of one domain. ``rst_n`` alone falls in the
+       middle of feeder 3's load. The FIFO is cleared, but the skid buffer on
+       the ``fclk`` side still holds beats 100 and 101. After the reset they
+       become channels 0 to 7 of a new load, the resent load follows them, and
+       every sum is offset without a flag. A beat held at the dispatcher when
+       ``frst_n`` alone falls does the same.
+     - Medium
+     - A reset of either domain empties every stage of the load path in both
+       domains. A feeder that was loading returns its table to free and sets
+       LOST, and the host resends the load from its first beat.
+     - ``+test=resets`` (each domain reset alone in mid-load, the load resent
+       and the table checked through the voxels)
+   * - R6
+     - Clock skew with OCV. Tiles 3 and 4 share only the ``clk`` pin, the port
+       buffer and the rise to the trunk root, about 80 ps of a 540 ps path. The
+       5% derates on the other 460 ps spread the arrivals by 1.05 x 460 -
+       0.95 x 460 = 46 ps. With the 80 ps of physical spread first planned, the
+       skew is 126 ps against the limit of 100 ps.
+     - Medium
+     - The physical skew budget is 50 ps, 25 ps inside a tile and 25 ps
+       between the trunk leaves and the SRAMs. Skew is measured with OCV
+       applied, as the latest late arrival less the earliest early arrival over
+       both levels.
+     - Insertion and skew on the flat timing of the routed macro at the slow
+       corner. Open, since the macro has not been routed.
+   * - R7
+     - Cell count of the top and SRAM hold. The registered feeder ports, view
+       registers, divider and integrator need about 550 flops a feeder, and the
+       word select and adders about 750 cells more. The eight feeders and the
+       shared units then come to 19,000 to 24,000 cells against the estimate of
+       16,000. The SRAM inputs need 50 ps of hold at every corner, and about
+       five hold buffers on each of about 2,200 input pins would add 8,500 to
+       11,000 placed cells.
+     - Medium
+     - The first synthesis of the top sets its cell figure, within the
+       specification's ceiling of 32,000 cells. The SRAM wrapper launches the
+       SRAM inputs on the falling clock edge, which gives the hold half a cycle
+       and leaves the arbiter the first half. The top's ``clk`` logic gets three
+       scan chains instead of two.
+     - Cells per unit from the first synthesis of the top, and the count of
+       hold buffers in the first routed top. Open, since neither has run.
+   * - S1
+     - Views whose coordinate falls along the row. With an unsigned origin and
+       scale such a view cannot be set, and with a signed scale the edge
+       difference Q(j+1) - Q(j) is negative. With all samples at 100, weight
+       1.0, origin 600.0 and scale -1.0, voxel 0 receives -100 instead of +100,
+       so the view is subtracted from the sum.
+     - High
+     - Origin and scale are signed, and the edge difference is negated when
+       the scale is negative (Chambal-DDP specification, section
+       Back-projection arithmetic).
+     - ``+test=edges`` (negative scales), ``+test=model`` (one view with a
+       negative scale), and the worked example in the model's self-test
+   * - S2
+     - Credits lost at reset release. Each tile granted its eight credits as
+       soon as its reset ended. If macro B leaves reset 5 cycles before its
+       western neighbour A, the first pulses reach A's east credit counter while
+       it is still in reset, and A keeps about 5 of the 8 credits. Against the
+       six-cycle round trip the stream then runs at 5 beats in 6 cycles. A
+       difference of 10 cycles loses all eight credits and the array stops.
+     - High
+     - The grant starts GRANT_DELAY = 16 cycles after the reset ends, and the
+       resets of two neighbours must be released within 12 cycles of each other
+       (Chambal-DDP specification, section Credit grant).
+     - ``+test=skew`` (the bench's neighbours leave reset up to 12 cycles
+       before and after the macro), ``+test=resets`` (timing of the grant)
+   * - S3
+     - A reset acting asynchronously in the other domain. To hold both sides of
+       a crossing in reset, ``frst_n`` cleared core-side flops asynchronously.
+       If ``frst_n`` falls 20 ps before a ``clk`` edge, the dispatcher's valid
+       register to a feeder clears inside the setup window of the feeder's input
+       register, which keeps running. The feeder may take the beat or not, and
+       the integrator and the table state disagree. ``rst_n`` clearing flops of
+       the AHB slave in mid-cycle does the same to the bus.
+     - High
+     - Each reset acts asynchronously only in its own domain. It is
+       synchronized into the other domain by two stages and acts there on a
+       clock edge (Chambal-DDP specification, section Resets).
+     - ``+test=crossings`` (offsets swept over the whole transfer in fractions
+       of a cycle), ``+test=resets`` (from a random start state)
+   * - S4
+     - A waiting load dropped without a flag. Feeder 2's table is ready and its
+       view is running when the host sends feeder 2's next load, whose first
+       beat waits at the head of the load path. ``frst_n`` then empties the
+       path. Feeder 2 was not loading, so LOST stays clear and the host does
+       not resend. After ``view_done``, tile 2 waits for parameters that never
+       come, and the stream stops.
+     - Medium
+     - Completed loads are counted per feeder in LOAD_COUNT. Either reset
+       clears LOAD_ENABLE, so ``load_ready`` stays low until the host sets it
+       again, and the host then resends every load that the count does not show
+       as completed (Chambal-DDP interface, section Registers).
+     - ``+test=resets`` (LOST and LOAD_COUNT after each reset, resent loads
+       checked through the voxels), ``+test=ahb`` (the LOAD_COUNT fields)
+
+Points the requirements left open
+---------------------------------
+
+The requirements leave five points open. The specification settles them as
+follows.
+
+- Workload geometry. The workload is a fan-beam 512x512 slice whose projection
+  fits the 1,024 channels, with every footprint under two channels and all eight
+  tables loaded first. The specification also gives the rate for wider
+  footprints (section Throughput).
+- Sign convention. A view whose detector coordinate falls as the edge index
+  rises is added with the same sign as a rising one.
+- Contended reads. A read that waits behind an earlier conflict on its SRAM, or
+  behind an earlier read in its own queue, counts as contended, and the
+  five-cycle bound applies only to reads that wait for neither.
+- Precision of the scale. The 12-bit fraction of the scale lets an edge drift by
+  up to 512 x 2^-12 = 0.125 channel at the end of a 512-voxel row. This is the
+  specification's precision, and the reference model follows it.
+- Reset of abutted macros. A macro reset alone while its western neighbour
+  keeps sending would overflow its west buffer. The macros of an array therefore
+  share the core reset.
