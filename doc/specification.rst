@@ -102,7 +102,8 @@ copied to working registers when the view's table load starts. For row r, from
 
 The division is truncated 24-bit division of magnitudes. With n the magnitude of
 SCALE_NUM and q = floor(n x 4096 / denominator), the scale is q with the sign of
-SCALE_NUM, and q is limited to 2^23 - 1. A denominator of 0 gives the limit.
+SCALE_NUM, and q is limited to 2^23 - 1. A denominator of 0 gives the limit,
+with the sign of SCALE_NUM, and a positive one when SCALE_NUM is also 0.
 The feeder computes each row's scale with one iterative divider while earlier
 rows are running.
 
