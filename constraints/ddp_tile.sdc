@@ -1,0 +1,103 @@
+# Chambal-DDP tile constraints (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(DDP_MODE)]} {
+    set mode $::env(DDP_MODE)
+}
+
+# Stop on a port pattern that matches nothing, so that a renamed port cannot drop its constraint.
+proc tile_ports {args} {
+    set found {}
+    foreach pattern $args {
+        set ports [get_ports $pattern]
+        if {[llength $ports] == 0} {
+            error "ddp_tile.sdc: no port matches $pattern"
+        }
+        lappend found {*}$ports
+    }
+    return $found
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1000
+}
+create_clock -name clk -period $period [tile_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable per mode
+# The scan enable is a static test control. It is held at 0 in func so that
+# the scan muxes and clock gate test pins are timed in their functional state,
+# and at 1 in shift so that only the chains are timed at the shift clock.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [tile_ports scan_en]
+} else {
+    set_case_analysis 0 [tile_ports scan_en]
+}
+
+# Drivers and loads
+# The abstract views are written without drivers, because the clock port's
+# driver would otherwise be counted into every arc of the view.
+set data_inputs [tile_ports rst_n scan_in* west_valid west_row west_data* east_credit request_credit* reply_* param_valid param_origin* param_scale* param_weight* param_length* param_last]
+set data_outputs [tile_ports scan_out* west_credit east_valid east_row east_data* request_valid* request_index* param_credit view_done row_error]
+if {![info exists ::env(DDP_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [tile_ports clk] $data_inputs]
+}
+set_load 4 $data_outputs
+
+# Port budgets
+#
+# Every tile port is registered on the tile's side, so each budget is the part
+# of a register-to-register path that lies outside the tile, counted from the
+# mean clock arrival at the tile's registers.
+#
+# Voxel stream (west_*, east_*). In the macro the tiles abut west to east, so
+# tile k's east pins touch tile k+1's west pins with no wire between them. At
+# the macro's edges the stream passes one buffer (about 30 ps at SS with its
+# wire) between a tile and the macro pin, whose own budget is 350 ps. A west
+# input therefore arrives at 350 + 30 = 380 ps, rounded up to 400 ps. The
+# matching east output must reach the pin by 400 ps, which is an output delay
+# of 1000 - 400 = 600 ps. The macro's east pin then sees the beat at 430 ps,
+# inside its 1000 - 350 = 650 ps.
+#
+# Feeder links (request_*, reply_*, param_*, view_done) and rst_n. The feeder
+# registers and the reset pipeline sit 20 to 40 um north of the tile across the
+# middle band. The path outside the tile is a register (clock to output about
+# 70 ps at SS), one repeater (30 ps), 40 um of M4 or M5 (40 ps) and up to 50 ps
+# of clock skew between the top's registers and the tile's, 190 ps in all and
+# 250 ps with margin, both ways. Outputs allow the same for setup and the
+# feeder's input mux.
+#
+# Scan ports in func are held to the feeder figure. In shift every port gets
+# the top's shift budget of 3000 ps at the macro pins plus 500 ps to cross the
+# top, 3500 ps in all.
+#
+# Hold budgets are 0 ps on every port, the earliest that a register next to the
+# tile can change its output.
+set outside [at_mean_arrival clk]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 3500 $data_inputs
+    set_output_delay {*}$outside -max 3500 $data_outputs
+} else {
+    set stream_inputs [tile_ports west_valid west_row west_data* east_credit]
+    set stream_outputs [tile_ports west_credit east_valid east_row east_data*]
+    set link_inputs [tile_ports rst_n scan_in* request_credit* reply_* param_valid param_origin* param_scale* param_weight* param_length* param_last]
+    set link_outputs [tile_ports scan_out* request_valid* request_index* param_credit view_done row_error]
+    set_input_delay {*}$outside -max 400 $stream_inputs
+    set_output_delay {*}$outside -max 600 $stream_outputs
+    set_input_delay {*}$outside -max 250 $link_inputs
+    set_output_delay {*}$outside -max 250 $link_outputs
+}
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -min 0 $data_outputs

@@ -1,0 +1,97 @@
+{
+  "top": "ddp_tile",
+  "files": [
+    "rtl/ddp_pkg.sv",
+    "rtl/ddp_clock_gate.sv",
+    "rtl/ddp_fifo.sv",
+    "rtl/ddp_tile_accumulator.sv",
+    "rtl/ddp_tile_east_output.sv",
+    "rtl/ddp_tile_edge_mapper.sv",
+    "rtl/ddp_tile_interpolator.sv",
+    "rtl/ddp_tile_param_queue.sv",
+    "rtl/ddp_tile_pipeline_control.sv",
+    "rtl/ddp_tile_reply_queue.sv",
+    "rtl/ddp_tile_row_control.sv",
+    "rtl/ddp_tile_west_buffer.sv",
+    "rtl/ddp_tile.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ddp_tb",
+    "files": [
+      "rtl/ddp_sync.sv",
+      "rtl/ddp_reset_sync.sv",
+      "rtl/ddp_sram.sv",
+      "rtl/ddp_feeder_arbiter.sv",
+      "rtl/ddp_feeder_divider.sv",
+      "rtl/ddp_feeder_integrator.sv",
+      "rtl/ddp_feeder_queue.sv",
+      "rtl/ddp_feeder_reply.sv",
+      "rtl/ddp_feeder_rows.sv",
+      "rtl/ddp_feeder_table.sv",
+      "rtl/ddp_feeder_view.sv",
+      "rtl/ddp_feeder.sv",
+      "rtl/ddp_ahb_slave.sv",
+      "rtl/ddp_async_fifo.sv",
+      "rtl/ddp_load_dispatch.sv",
+      "rtl/ddp_load_ingress.sv",
+      "rtl/ddp_reg_bridge.sv",
+      "rtl/ddp_reg_file.sv",
+      "rtl/ddp_reset_control.sv",
+      "rtl/ddp.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/ddp_tb_pkg.sv",
+      "tb/ddp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model_case.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.column[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=reload",
+      "+test=edges",
+      "+test=conflicts",
+      "+test=resets",
+      "+test=crossings",
+      "+test=ahb",
+      "+test=saturate",
+      "+test=skew",
+      "+test=model"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ddp_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ddp_tile.mk",
+    "sdc": [
+      "constraints/ddp_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
