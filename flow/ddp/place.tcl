@@ -1,0 +1,283 @@
+# ddp placement
+
+source [file dirname [info script]]/setup.tcl
+load_stage pdn
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal M2-M7
+set_dont_use [setting DONT_USE]
+set density [setting PLACE_DENSITY 0.60]
+
+# Spread the cells once for the scan order
+global_placement -skip_io -density $density
+
+# Net of a pin, made if the pin has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Net of a port, made if the port has none
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "place: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Order flops in a loop of strips
+# The loop runs east through every other strip and back west through the
+# rest, so that a chain starts and ends at its west end, by its pins.
+proc loop_order {insts strip} {
+  set keyed {}
+  set xmin {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$xmin eq "" || $x < $xmin} {
+      set xmin $x
+    }
+  }
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int(($x - $xmin) / ($strip * $::dbu))}]
+    if {$column % 2} {
+      set rank [expr {-$column}]
+    } else {
+      set rank [expr {-1000000 + $column}]
+    }
+    set height [expr {($column / 2) % 2 ? -$y : $y}]
+    lappend keyed [list $rank $height $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+# Flop clocked straight from a clock port
+proc on_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+# Put flops on the port clock at both ends of a chain
+# Falling-edge and gated flops would leave the scan pins half a cycle or a
+# gate's delay in the functional mode, so they stay inside the chain.
+proc port_clock_ends {insts} {
+  set count [llength $insts]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    if {[on_clock_port [lindex $insts $index]]} {
+      set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
+      break
+    }
+  }
+  for {set index 0} {$index < $count - 1} {incr index} {
+    if {[on_clock_port [lindex $insts $index]]} {
+      set insts [concat [list [lindex $insts $index]] [lreplace $insts $index $index]]
+      break
+    }
+  }
+  return $insts
+}
+
+# Hang the flops of one chain between its ports
+# The scan flops have QN only, so every stage of a chain inverts.
+proc stitch {chain insts} {
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      error "place: [$inst getName]/SI is already on a chain"
+    }
+    $si connect $previous
+    set previous [pin_net [$inst findITerm QN] "scan_${chain}_[$inst getId]"]
+  }
+  set bterm [$::block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_dead_ties $old
+  }
+  $bterm connect $previous
+}
+
+# Remove a tie cell that drives nothing any more
+proc remove_dead_ties {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Compare two instances by x
+proc compare_x {one other} {
+  expr {[lindex [$one getLocation] 0] - [lindex [$other getLocation] 0]}
+}
+
+# Split the scan flops by clock
+set chains {clk {16 17 18} fclk {19}}
+set scan_flops {}
+dict for {clock numbers} $chains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  dict set scan_flops $clock $flops
+}
+
+# Stitch the top's chains by location
+# The clk flops are split west to east into three chains of equal length.
+set chain_report {}
+dict for {clock numbers} $chains {
+  set ordered [lsort -command compare_x [dict get $scan_flops $clock]]
+  set count [llength $ordered]
+  set parts [llength $numbers]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    set members [port_clock_ends [loop_order [lrange $ordered $first $last] 10.0]]
+    set chain [lindex $numbers $part]
+    stitch $chain $members
+    lappend chain_report [format "chain %2d  %-5s %5d flops" $chain $clock [llength $members]]
+  }
+}
+foreach line $chain_report {
+  puts "place: $line"
+}
+
+# Place again, timing-driven, with the chains in
+global_placement -timing_driven -skip_io -density $density
+estimate_parasitics -placement
+
+# Repair slew, load and fanout, then legalize
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report timing at the slow corner
+set failing [sta::endpoint_violation_count max]
+with_output_to_variable summary {
+  report_design_area
+  report_wns
+  report_tns
+  report_worst_slack -min
+}
+with_output_to_variable paths {
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout}
+}
+with_output_to_variable ends {
+  report_checks -path_delay max -group_path_count 2000 -format end
+}
+
+# Count the failing endpoints by register
+set groups {}
+foreach line [split $ends \n] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+    regsub -all {\[\d+\]|\$.*$} $pin {} register
+    dict incr groups $register
+  }
+}
+set report [open $reports/place.txt w]
+puts $report [join $chain_report \n]
+puts $report $summary
+puts $report "failing setup endpoints: $failing"
+puts $report "failing endpoints by register:"
+foreach {register count} [lsort -integer -decreasing -stride 2 -index 1 $groups] {
+  puts $report [format "  %5d %s" $count $register]
+}
+puts $report $paths
+close $report
+foreach line [split [string trim $summary] \n] {
+  puts "place: $line"
+}
+puts "place: $failing failing setup endpoints"
+
+# Fail on unconstrained endpoints
+with_output_to_variable unconstrained {
+  check_setup -verbose -unconstrained_endpoints
+}
+if {[regexp {There (is|are) (\d+) unconstrained endpoint} $unconstrained -> verb count]} {
+  puts $unconstrained
+  error "place: $count unconstrained endpoints"
+}
+
+# Fail on a macro that is off the die, off grid or overlapping
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend bad "[$inst getName] off the die"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % 432 || $y % 2160} {
+    lappend bad "[$inst getName] off the macro grid at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend bad "[$inst getName] is [$inst getPlacementStatus]"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set one [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set other [[lindex $macros $j] getBBox]
+    if {[$one xMin] < [$other xMax] && [$other xMin] < [$one xMax] && [$one yMin] < [$other yMax] && [$other yMin] < [$one yMax]} {
+      lappend bad "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
+if {[llength $bad]} {
+  error "place: illegal macros: $bad"
+}
+puts "place: [llength $macros] macros on the die, on grid, apart"
+
+# Fail on a supply pin on no net
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  error "place: $loose supply pins on no net"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage place
