@@ -80,17 +80,20 @@
       "+test=edges",
       "+test=conflicts",
       "+test=resets",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=crossings",
       "+test=ahb",
       "+test=saturate",
       "+test=skew",
-      "+test=model"
+      "+test=model",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ddp_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ddp_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -69,11 +69,13 @@
       "+test=edges",
       "+test=conflicts",
       "+test=resets",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=crossings",
       "+test=ahb",
       "+test=saturate",
       "+test=skew",
-      "+test=model"
+      "+test=model",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
