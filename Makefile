@@ -52,3 +52,4 @@ $(LIB_DIR)/%.lib:
 # Partitions and levels
 include flow/ddp_tile.mk
 -include flow/ddp.mk
+include flow/ci.mk

@@ -45,6 +45,9 @@ TARGETS = {
         ],
         "macros": {"ddp_tile": {"R0"}, "fakeram_256x128": {"MY", "R0"}},
         "halo_um": 1.0,
+        "aspect": (3.5, 4.5),
+        "channel_master": "ddp_tile",
+        "channel_um": 10.0,
         "chains": 0,
         "routing_script": "flow/ddp/floorplan.tcl",
         "top_layer": "M7",
@@ -196,6 +199,28 @@ def check_utilization(targets, components, sizes, units, die, boxes):
     return 0
 
 
+def check_outline(targets, die, units, boxes, components):
+    errors = 0
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    if "aspect" in targets:
+        low, high = targets["aspect"]
+        print(f"outline: {width:.3f} x {height:.3f} um, aspect {width / height:.2f} (target {low} to {high})")
+        if not low <= width / height <= high:
+            errors += fail(f"aspect {width / height:.2f} outside {low} to {high}")
+    if "channel_master" in targets:
+        row = sorted(box for box in boxes if components[box[0]][0] == targets["channel_master"])
+        row = sorted(row, key=lambda box: box[1])
+        gaps = [row[i + 1][1] - row[i][3] for i in range(len(row) - 1)]
+        print(f"channels: {len(gaps)} between {targets['channel_master']} copies, widest {max(gaps, default=0):.3f} um")
+        if not gaps:
+            errors += fail("no channel found")
+        for gap in gaps:
+            if gap > targets["channel_um"] + 1e-6:
+                errors += fail(f"channel of {gap:.3f} um over {targets['channel_um']} um")
+    return errors
+
+
 def check_chains(targets, components, pins, nets):
     if targets["chains"] == 0:
         print("chains: none expected at this stage")
@@ -284,6 +309,7 @@ def main():
     macro_errors, boxes = check_macros(targets, components, sizes, units, die)
     errors += macro_errors
     errors += check_utilization(targets, components, sizes, units, die, boxes)
+    errors += check_outline(targets, die, units, boxes, components)
     errors += check_chains(targets, components, pins, nets)
     errors += check_layers(targets)
     print(f"check_floorplan: {'PASS' if errors == 0 else 'FAIL'} ({errors} faults)")

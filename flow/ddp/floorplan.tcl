@@ -18,6 +18,11 @@ proc snap {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
 
+# Snap down to a multiple of the step
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+
 # Find the macros by master
 set tiles {}
 set srams {}
@@ -74,7 +79,9 @@ set north_band 12.0
 set feeder_width 22.0
 
 # Derive the outline from the bands
-set pitch [snap [expr {$tile_width + $channel}] $step_x]
+# The channel is a limit of the specification (at most 10 um), so the pitch
+# snaps down.
+set pitch [snap_down [expr {$tile_width + $channel}] $step_x]
 set tile_x0 [snap $port_band $step_x]
 set die_width [snap [expr {2 * $tile_x0 + 7 * $pitch + $tile_width}] $step_x]
 set tile_y [snap $south_band $step_y]
