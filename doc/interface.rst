@@ -114,7 +114,10 @@ pulse on ``west_credit``, for each beat that leaves its buffer.
      - 1 on the first beat of a voxel row
 
 After the core reset ends, the macro sends eight pulses on ``west_credit``, one a
-cycle, starting 16 cycles after the end of reset. The east side starts with no
+cycle. Each tile starts its grant GRANT_DELAY = 16 cycles after its own reset
+ends, which is two synchronizer edges and three reset pipeline stages after
+``rst_n`` rises at the pins, so the first pulse appears at the pins on the 23rd
+``clk`` edge after ``rst_n`` rises. A neighbour must be out of reset by then. The east side starts with no
 credit and sends only against pulses on ``east_credit``. Beats leave the east
 pins in the order in which they entered, each with its ``west_row`` marker as
 ``east_row``, and with the eight views added.
@@ -124,7 +127,12 @@ parameters from its feeder. If they are not there yet, the beat waits in the
 buffer and the credit loop holds back the sender. A marker that arrives before
 the row's ``param_length`` beats have passed, or a beat without a marker after
 they have passed, sets the tile's ROW_ERROR flag. The tile then starts the new
-row at the marker, or continues the old row's edges past its length.
+row at the marker, or continues the old row's edges past its length. A stream
+that sets ROW_ERROR breaks the view: its voxels, the end of the view and the
+reads that follow are undefined (the last row may never report its end, and
+beats past it may read a table that is being reloaded). You must reset the core
+and load again. Beats that arrive before the first row marker after reset pass
+through unchanged, each setting ROW_ERROR.
 
 Detector load
 -------------
@@ -165,6 +173,11 @@ two-cycle ERROR response in these cases:
 Write data is taken from ``ahb_hwdata`` in the data phase. A write to a
 read-only register is ignored with OKAY. Accesses complete in order, one at a
 time.
+
+The slave stays in reset until the second ``fclk`` edge after ``frst_n`` rises.
+An address phase sampled on the first two ``fclk`` edges after ``frst_n`` rises
+is ignored and gets a zero-wait OKAY, so the first access must have its address
+phase on the third edge or later.
 
 Registers
 ---------

@@ -1,0 +1,336 @@
+// Detector table feeder
+
+module ddp_feeder (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [2:0]   reg_index,
+  input  logic [31:0]  reg_write_data,
+  output logic [31:0]  reg_read_data,
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic         beat_last,
+  input  logic [63:0]  beat_data,
+  input  logic         load_abort,
+  output logic [1:0]   table_state,
+  output logic         load_done,
+  output logic         load_lost,
+  output logic         load_error,
+  input  logic [1:0]   request_valid,
+  input  logic [21:0]  request_index,
+  output logic [1:0]   request_credit,
+  output logic [1:0]   reply_valid,
+  output logic [127:0] reply_data,
+  output logic         param_valid,
+  output logic [23:0]  param_origin,
+  output logic [23:0]  param_scale,
+  output logic [15:0]  param_weight,
+  output logic [9:0]   param_length,
+  output logic         param_last,
+  input  logic         param_credit,
+  input  logic         view_done
+);
+
+  logic [10:0]      view_channels;
+  logic [9:0]       view_rows;
+  logic [23:0]      view_origin;
+  logic [23:0]      view_denominator;
+  logic [15:0]      view_weight;
+  logic             odd_channels;
+  logic [8:0]       last_word;
+  logic [9:0]       row_length;
+  logic [23:0]      origin_step;
+  logic [23:0]      denominator_step;
+  logic [15:0]      weight_step;
+  logic [23:0]      scale_magnitude;
+  logic             scale_negative;
+
+  logic             view_done_q;
+  logic             load_abort_q;
+  logic             beat_take;
+  logic             load_start;
+  logic             table_ready;
+
+  logic             write_valid;
+  logic             write_last;
+  logic             write_error;
+  logic [7:0]       write_address;
+  logic [95:0]      write_data_a;
+  logic [95:0]      write_data_b;
+
+  logic [3:0]       stamp;
+  logic [1:0]       grant;
+  logic [1:0]       head_valid;
+  logic [1:0]       head_bank;
+  logic [1:0][7:0]  head_address;
+  logic [1:0][1:0]  head_mode;
+  logic [1:0][8:0]  near_word;
+  logic [1:0][8:0]  far_word;
+  logic [1:0]       far;
+  logic [1:0][3:0]  stay_age;
+  logic [1:0][3:0]  pop_age;
+  logic             port1_older;
+  logic [1:0]       arrived;
+  logic [1:0]       waiting;
+
+  logic [1:0]       sram_enable;
+  logic [1:0]       sram_write;
+  logic [1:0][7:0]  sram_address;
+  logic [1:0][127:0] sram_write_data;
+  logic [1:0][127:0] sram_read_data;
+
+  // register the view
+  ddp_feeder_view u_view (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reg_valid        (reg_valid),
+    .reg_write        (reg_write),
+    .reg_index        (reg_index),
+    .reg_write_data   (reg_write_data),
+    .reg_read_data    (reg_read_data),
+    .load_start       (load_start),
+    .view_channels    (view_channels),
+    .view_rows        (view_rows),
+    .view_origin      (view_origin),
+    .view_denominator (view_denominator),
+    .view_weight      (view_weight),
+    .odd_channels     (odd_channels),
+    .last_word        (last_word),
+    .row_length       (row_length),
+    .origin_step      (origin_step),
+    .denominator_step (denominator_step),
+    .weight_step      (weight_step),
+    .scale_magnitude  (scale_magnitude),
+    .scale_negative   (scale_negative)
+  );
+
+  // track the table
+  // load_abort comes from far across the top and is held for many cycles, so
+  // it is registered here first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_done_q <= 1'b0;
+      load_abort_q <= 1'b0;
+    end else begin
+      view_done_q <= view_done;
+      load_abort_q <= load_abort;
+    end
+  end
+
+  ddp_feeder_table u_table (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .beat_valid  (beat_valid),
+    .beat_last   (beat_last),
+    .beat_ready  (beat_ready),
+    .load_abort  (load_abort_q),
+    .write_last  (write_last),
+    .write_error (write_error),
+    .view_done   (view_done_q),
+    .beat_take   (beat_take),
+    .load_start  (load_start),
+    .table_ready (table_ready),
+    .table_state (table_state),
+    .load_done   (load_done),
+    .load_lost   (load_lost),
+    .load_error  (load_error)
+  );
+
+  // integrate the load
+  ddp_feeder_integrator u_integrator (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .beat_take     (beat_take),
+    .load_start    (load_start),
+    .beat_last     (beat_last),
+    .beat_data     (beat_data),
+    .load_abort    (load_abort_q),
+    .view_channels (view_channels),
+    .write_valid   (write_valid),
+    .write_last    (write_last),
+    .write_error   (write_error),
+    .write_address (write_address),
+    .write_data_a  (write_data_a),
+    .write_data_b  (write_data_b)
+  );
+
+  // queue the requests of each port
+  for (genvar i = 0; i < 2; i++) begin : g_port
+    ddp_feeder_queue u_queue (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .request_valid  (request_valid[i]),
+      .request_index  (request_index[11*i +: 11]),
+      .odd_channels   (odd_channels),
+      .last_word      (last_word),
+      .stamp          (stamp),
+      .grant          (grant[i]),
+      .head_valid     (head_valid[i]),
+      .head_bank      (head_bank[i]),
+      .head_address   (head_address[i]),
+      .head_mode      (head_mode[i]),
+      .near_word      (near_word[i]),
+      .far_word       (far_word[i]),
+      .far            (far[i]),
+      .stay_age       (stay_age[i]),
+      .pop_age        (pop_age[i]),
+      .arrived        (arrived[i]),
+      .waiting        (waiting[i]),
+      .request_credit (request_credit[i])
+    );
+  end
+
+  // arbitrate the banks
+  ddp_feeder_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .table_loading   (table_state == 2'd1),
+    .head_valid      (head_valid),
+    .head_bank       (head_bank),
+    .head_address    (head_address),
+    .near_word       (near_word),
+    .far_word        (far_word),
+    .far             (far),
+    .waiting         (waiting),
+    .stay_age        (stay_age),
+    .pop_age         (pop_age),
+    .grant           (grant),
+    .port1_older     (port1_older),
+    .stamp           (stamp),
+    .write_valid     (write_valid),
+    .write_address   (write_address),
+    .write_data_a    (write_data_a),
+    .write_data_b    (write_data_b),
+    .sram_enable     (sram_enable),
+    .sram_write      (sram_write),
+    .sram_address    (sram_address),
+    .sram_write_data (sram_write_data)
+  );
+
+  // hold the table in two banks
+  ddp_sram #(
+    .WRITTEN_BITS (96)
+  ) u_sram_a (
+    .clk          (clk),
+    .enable       (sram_enable[0]),
+    .write_enable (sram_write[0]),
+    .address      (sram_address[0]),
+    .write_data   (sram_write_data[0]),
+    .read_data    (sram_read_data[0])
+  );
+
+  ddp_sram #(
+    .WRITTEN_BITS (96)
+  ) u_sram_b (
+    .clk          (clk),
+    .enable       (sram_enable[1]),
+    .write_enable (sram_write[1]),
+    .address      (sram_address[1]),
+    .write_data   (sram_write_data[1]),
+    .read_data    (sram_read_data[1])
+  );
+
+  // format the replies
+  ddp_feeder_reply u_reply (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .grant       (grant),
+    .head_bank   (head_bank),
+    .head_mode   (head_mode),
+    .read_data_a (sram_read_data[0][95:0]),
+    .read_data_b (sram_read_data[1][95:0]),
+    .reply_valid (reply_valid),
+    .reply_data  (reply_data)
+  );
+
+  // generate the rows
+  ddp_feeder_rows u_rows (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .load_start       (load_start),
+    .table_ready      (table_ready),
+    .view_rows        (view_rows),
+    .view_origin      (view_origin),
+    .view_denominator (view_denominator),
+    .view_weight      (view_weight),
+    .row_length       (row_length),
+    .origin_step      (origin_step),
+    .denominator_step (denominator_step),
+    .weight_step      (weight_step),
+    .scale_magnitude  (scale_magnitude),
+    .scale_negative   (scale_negative),
+    .param_credit     (param_credit),
+    .param_valid      (param_valid),
+    .param_origin     (param_origin),
+    .param_scale      (param_scale),
+    .param_weight     (param_weight),
+    .param_length     (param_length),
+    .param_last       (param_last)
+  );
+
+  // judge the checks only after a reset
+  // The reset pipeline starts unknown in simulation, so the checks wait until
+  // rst_n has loaded the mark. A random start passes for a reset only if this
+  // register happens to hold the mark, one chance in 65,536. It feeds only
+  // the checks.
+  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
+  // check the uncontended read latency
+  // A read is uncontended when its own queue is empty, no load is running and
+  // the other head does not hold its bank with another word and priority
+  // (older, or port 0 when equally old). Its reply must be in the reply
+  // register two cycles later.
+  logic [1:0] outranked;
+
+  assign outranked[0] = port1_older;
+  assign outranked[1] = !port1_older;
+
+  for (genvar i = 0; i < 2; i++) begin : g_latency
+    logic blocked;
+    logic uncontended;
+    logic pending;
+    logic due;
+
+    assign blocked = head_valid[1-i] && head_bank[1-i] == head_bank[i] && head_address[1-i] != head_address[i] && outranked[i];
+    assign uncontended = arrived[i] && !waiting[i] && !blocked && table_state != 2'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= 1'b0;
+        due <= 1'b0;
+      end else begin
+        pending <= uncontended;
+        due <= pending;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_mark == RESET_MARK) begin
+        assert (!due || reply_valid[i]);
+      end
+    end
+  end
+
+  // check that loads never write a ready table
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_mark == RESET_MARK) begin
+      assert (!(write_valid && table_ready));
+    end
+  end
+
+endmodule

@@ -1,0 +1,131 @@
+// Feeder row generator
+
+module ddp_feeder_rows
+  import ddp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        load_start,
+  input  logic        table_ready,
+  input  logic [9:0]  view_rows,
+  input  logic [23:0] view_origin,
+  input  logic [23:0] view_denominator,
+  input  logic [15:0] view_weight,
+  input  logic [9:0]  row_length,
+  input  logic [23:0] origin_step,
+  input  logic [23:0] denominator_step,
+  input  logic [15:0] weight_step,
+  input  logic [23:0] scale_magnitude,
+  input  logic        scale_negative,
+  input  logic        param_credit,
+  output logic        param_valid,
+  output logic [23:0] param_origin,
+  output logic [23:0] param_scale,
+  output logic [15:0] param_weight,
+  output logic [9:0]  param_length,
+  output logic        param_last
+);
+
+  localparam int CREDIT_BITS = $clog2(PARAM_DEPTH + 1);
+
+  logic                   credit_q;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   active;
+  logic                   divide_start;
+  logic                   last_step;
+  logic                   scale_ready;
+  logic                   push;
+  logic                   last;
+  logic                   step_clk;
+  logic                   denominator_clk;
+  logic [23:0]            denominator;
+  logic [9:0]             rows_left;
+
+  // push a row while the tile has room
+  // The entry is valid only with param_valid, so origin and weight are sent
+  // straight from their accumulators, which step in the cycle after. The
+  // scale can go out in the cycle in which the divider signs it.
+  assign last = rows_left == 10'd1;
+  assign push = table_ready && active && (scale_ready || last_step) && credits != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 1'b0;
+      credits <= CREDIT_BITS'(PARAM_DEPTH);
+      active <= 1'b0;
+      divide_start <= 1'b0;
+      scale_ready <= 1'b0;
+      param_valid <= 1'b0;
+      param_last <= 1'b0;
+    end else begin
+      credit_q <= param_credit;
+      credits <= credits + CREDIT_BITS'(credit_q) - CREDIT_BITS'(push);
+      param_valid <= push;
+      param_last <= push && last;
+      divide_start <= load_start || (push && !last);
+      if (load_start) begin
+        active <= 1'b1;
+      end else if (push && last) begin
+        active <= 1'b0;
+      end
+      if (load_start || divide_start || push) begin
+        scale_ready <= 1'b0;
+      end else if (last_step) begin
+        scale_ready <= 1'b1;
+      end
+    end
+  end
+
+  // step the row values, modulo their widths
+  ddp_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (load_start || param_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (load_start) begin
+      param_origin <= view_origin;
+      param_weight <= view_weight;
+      rows_left <= view_rows;
+    end else begin
+      param_origin <= param_origin + origin_step;
+      param_weight <= param_weight + weight_step;
+      rows_left <= rows_left - 10'd1;
+    end
+  end
+
+  // step the denominator at the push, ahead of the next division
+  ddp_clock_gate u_denominator_gate (
+    .clk         (clk),
+    .enable      (load_start || push),
+    .test_enable (scan_en),
+    .gated_clk   (denominator_clk)
+  );
+
+  always_ff @(posedge denominator_clk) begin
+    if (load_start) begin
+      denominator <= view_denominator;
+    end else begin
+      denominator <= denominator + denominator_step;
+    end
+  end
+
+  assign param_length = row_length;
+
+  // divide ahead for the next row
+  ddp_feeder_divider u_divider (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .start       (divide_start),
+    .magnitude   (scale_magnitude),
+    .negative    (scale_negative),
+    .denominator (denominator),
+    .last_step   (last_step),
+    .scale       (param_scale)
+  );
+
+endmodule
