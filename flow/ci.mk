@@ -14,5 +14,5 @@ check-floorplan-top: $(TOP_BUILD)/floorplan.odb
 	$(PYTHON) scripts/check_floorplan.py ddp $(TOP_BUILD)/floorplan.def $(KIT_LEFS) $(TOP_TILE_LEF)
 
 # Early sign-off of the top on its synthesized netlist
-top-early-synth: $(TOP_BUILD)/synth/synth.v
+top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_VIEWS) $(TILE_ABSTRACT)/ddp_tile.lef
 	signoff run signoff/ddp.toml --early $(TOP_BUILD)/synth/synth.v
