@@ -205,6 +205,7 @@ module ddp_tb;
   int sender_credit_total = 0;
   int sender_gap_percent = 0;
   bit sender_hold = 1'b0;
+  int sender_allow = -1;
   int unsigned west_slice = 0;
   longint west_beats = 0;
   longint slice_first [int unsigned];
@@ -238,8 +239,12 @@ module ddp_tb;
       if (checks_on && credits > WEST_DEPTH) begin
         fail($sformatf("west sender holds %0d credits, more than WEST_DEPTH", credits));
       end
-      if (credits > 0 && west_queue.size() > 0 && !sender_hold && $urandom_range(99) >= sender_gap_percent) begin
+      if (credits > 0 && west_queue.size() > 0 && !sender_hold && sender_allow != 0
+          && $urandom_range(99) >= sender_gap_percent) begin
         beat = west_queue.pop_front();
+        if (sender_allow > 0) begin
+          sender_allow--;
+        end
         west_valid <= 1'b1;
         west_row <= beat.row;
         west_data <= beat.data;
@@ -376,6 +381,13 @@ module ddp_tb;
       end else if (checks_on && west_credit !== 1'b0 && west_credit !== 1'b1) begin
         fail("west_credit unknown");
       end
+    end
+  end
+
+  // unstitched top chains
+  always @(posedge clk) begin : scan_monitor
+    if (scan_out[19:16] !== 4'd0) begin
+      fail($sformatf("scan_out[19:16] reads %b, expected 0 while the top chains are unstitched", scan_out[19:16]));
     end
   end
 
@@ -918,6 +930,21 @@ module ddp_tb;
     end
   end
 
+  // Beats ahead of the first row since reset carry no marker. The tiles pass
+  // them unchanged and flag ROW_ERROR.
+  localparam int LOOSE_BEATS = 96;
+
+  function automatic void queue_loose(int count);
+    beat_t beat;
+    for (int b = 0; b < count; b++) begin
+      beat = '{slice: slice_count, row_number: 0, beat_number: b, row: 1'b0,
+               data: {input_sum(INPUT_RANDOM), input_sum(INPUT_RANDOM)}};
+      west_queue.push_back(beat);
+      expect_queue.push_back(beat);
+    end
+    slice_count++;
+  endfunction
+
   task automatic wait_drained(string what);
     longint seen;
     int idle;
@@ -1193,7 +1220,105 @@ module ddp_tb;
     wait_load_counts(10000.0, "loads after three slices");
     wait_table_state(32'h0, 2000.0, "tables after three slices");
     reg_check(ADDR_FLAGS, 32'h0, "FLAGS after three slices");
+
+    note("reload: beats past the last row wait for the tables being loaded");
+    past_last_row();
   endtask
+
+  // A beat past the last row of a view continues that row's edges. Its reads
+  // wait for the next table, so they use the new samples with the old row.
+  // Table t holds 128 (t + 1) channels and the row reads above channel 128 t.
+  // The beats therefore reach each tile before its load has written those words.
+  localparam int PAST_BEATS = 12;
+
+  task automatic past_last_row();
+    int old_views [TILES];
+    int new_views [TILES];
+    int mixed [TILES];
+    int order [TILES];
+    int unsigned slice;
+    for (int f = 0; f < TILES; f++) begin
+      simple_view(old_views[f], 128 * (f + 1), 1, 8, 100.0 + 128.0 * f, 0.7 + 0.05 * f, 20000);
+      simple_view(new_views[f], 128 * (f + 1), 1, 8, 60.0, 0.9, 25000);
+      order[f] = f;
+    end
+    load_all(old_views);
+    queue_slice(slice, old_views, 0, 1, INPUT_RANDOM);
+    wait_drained("row of the old views");
+    wait_table_state(32'h0, 2000.0, "tables after the old views");
+
+    // interleave the new loads to keep every table loading when the beats arrive
+    for (int f = 0; f < TILES; f++) begin
+      program_view(f, new_views[f]);
+    end
+    load_gap_percent = 60;
+    queue_loads_interleaved(new_views, order);
+    wait_table_state(32'h0000_5555, 4000.0, "tables loading the new views");
+    for (int f = 0; f < TILES; f++) begin
+      mixed[f] = mixed_view(old_views[f], new_views[f]);
+    end
+    queue_continuation(old_views, mixed, 0, 8, PAST_BEATS);
+    wait_drained("beats past the last row");
+    load_gap_percent = 0;
+    reg_check(ADDR_TABLE_STATE, 32'h0000_AAAA, "TABLE_STATE after the new loads");
+    reg_check(ADDR_FLAGS, 32'h00FF_0000, "FLAGS after beats past the last row");
+    reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+    queue_slice(slice, new_views, 0, 1, INPUT_RANDOM);
+    wait_drained("row of the new views");
+    wait_table_state(32'h0, 2000.0, "tables after the new views");
+  endtask
+
+  // registers of one view with the samples of another
+  function automatic int mixed_view(int registers, int samples);
+    int view;
+    view = view_count % VIEWS;
+    view_count++;
+    view_reg[view] = view_reg[registers];
+    view_sample[view] = view_sample[samples];
+    build_prefix(view);
+    return view;
+  endfunction
+
+  // unmarked beats that continue a row past its length
+  // Edge 2b of the first beat was interpolated with the old table, as the
+  // last edge of the beat before.
+  function automatic bit [31:0] continued_voxel(int old_views [TILES], int views [TILES], int row, longint j,
+                                                bit [31:0] partial);
+    longint sum;
+    sum = longint'($signed(partial));
+    for (int t = 0; t < TILES; t++) begin
+      longint origin;
+      longint scale;
+      longint d;
+      origin = row_origin(views[t], row);
+      scale = row_scale(views[t], row);
+      d = edge_sum(views[t], origin, scale, j + 1) - edge_sum(old_views[t], origin, scale, j);
+      if (scale < 0) begin
+        d = -d;
+      end
+      sum = sat32(sum + ((d * row_weight(views[t], row) + 16384) >>> 15));
+    end
+    return sum[31:0];
+  endfunction
+
+  function automatic void queue_continuation(int old_views [TILES], int views [TILES], int row, int first_beat,
+                                             int count);
+    beat_t in_beat;
+    beat_t out_beat;
+    bit [31:0] sums [2];
+    for (int b = first_beat; b < first_beat + count; b++) begin
+      sums[0] = input_sum(INPUT_RANDOM);
+      sums[1] = input_sum(INPUT_RANDOM);
+      in_beat = '{slice: slice_count, row_number: row, beat_number: b, row: 1'b0, data: {sums[1], sums[0]}};
+      out_beat = in_beat;
+      out_beat.data = {voxel_out(views, row, 2 * b + 1, sums[1]),
+                       (b == first_beat) ? continued_voxel(old_views, views, row, 2 * b, sums[0])
+                                         : voxel_out(views, row, 2 * b, sums[0])};
+      west_queue.push_back(in_beat);
+      expect_queue.push_back(out_beat);
+    end
+    slice_count++;
+  endfunction
 
   // edges: rows past both detector ends, odd and even N, negative and zero scales
   task automatic test_edges();
@@ -1234,6 +1359,159 @@ module ddp_tb;
     reg_check(ADDR_FLAGS, 32'h00FE_0000, "FLAGS after clearing tile 0");
     reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
     reg_check(ADDR_FLAGS, 32'h0, "FLAGS after clearing all");
+
+    note("edges: ROW_ERROR events swept across a read and a clearing write of FLAGS");
+    flags_race();
+
+    note("edges: scales at the limit and past 16 of either sign, views of 514 rows");
+    for (int phase = 0; phase < 2; phase++) begin
+      int row_total;
+      row_total = (phase == 0) ? 3 : 514;
+      for (int f = 0; f < TILES; f++) begin
+        limit_view(views[f], row_total, (f % 2 == phase) ? 1.0 : -1.0);
+      end
+      load_all(views);
+      wait_load_counts(20000.0, "limit loads");
+      queue_slice(slice, views, 0, 2, INPUT_RANDOM);
+      wait_drained("rows 0 and 1 of the limit views");
+      reg_check(ADDR_TABLE_STATE, 32'h0000_AAAA, "TABLE_STATE after two rows of the limit views");
+      queue_slice(slice, views, 2, 1, INPUT_RANDOM);
+      wait_drained("row 2 of the limit views");
+    end
+    reg_check(ADDR_TABLE_STATE, 32'h0000_AAAA, "TABLE_STATE with 511 rows of each view to go");
+    reg_check(ADDR_FLAGS, 32'h0, "FLAGS after the limit views");
+  endtask
+
+  // Row 0 has a scale of 20.4, row 1 of 40.5 and row 2 hits the limit of the
+  // quotient, with an origin that leaves edge 1 inside the detector.
+  task automatic limit_view(output int view, input int row_total, input real sign);
+    real origin_first;
+    real origin_last;
+    origin_first = (sign > 0.0) ? 100.0 : 200.0;
+    origin_last = (sign > 0.0) ? -2047.0 : 2047.0;
+    make_view(view, 300, row_total, 4, coord(origin_first), coord((origin_last - origin_first) / 2.0),
+              coord(sign * 2047.0), coord(100.5), coord(-50.0), 30000, 0, -8000, 20000);
+  endtask
+
+  // A clearing write must keep every event that a read in its place would not
+  // have returned. At each offset the read or the write must show every tile's
+  // event. The offset at which the read first misses a tile's event is the one
+  // where the event and the clear meet in one cycle.
+  localparam int RACE_LEAD = 60;
+  localparam int RACE_WINDOW = 2;
+  localparam int RACE_SEARCH = 16;
+  localparam int RACE_TILES [2] = '{0, 7};
+
+  // start each search at the crossing that the present pipeline gives
+  localparam int RACE_GUESS [2] = '{121, 9};
+  localparam int RACE_ROWS = 2 + 2 * (RACE_SEARCH + 2 + 2 * (2 * RACE_WINDOW + 1));
+
+  // one marker and one FLAGS access, the marker released offset cycles into the lead
+  task automatic race_measure(int offset, bit write, output bit [7:0] result);
+    ahb_response_t response;
+    bit [31:0] value;
+    longint beats_before;
+    if (!write) begin
+      reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+    end
+    beats_before = east_beats;
+    @(posedge fclk);
+    #(0.2ns);
+    fork
+      begin
+        repeat (RACE_LEAD) @(posedge fclk);
+        #(0.2ns);
+        ahb_single(write, ADDR_FLAGS, 32'h00FF_0000, 3'd2, response);
+      end
+      begin
+        repeat (offset + 1) @(negedge clk);
+        sender_allow = 1;
+      end
+    join
+    wait (east_beats > beats_before);
+    repeat (4) @(posedge clk);
+    reg_read(ADDR_FLAGS, value);
+    if (write) begin
+      result = value[23:16];
+    end else begin
+      result = response.rdata[23:16];
+      if (value[23:16] != 8'hFF) begin
+        fail($sformatf("FLAGS %h after an early marker at offset %0d, expected ROW_ERROR of every tile",
+                       value, offset));
+      end
+    end
+  endtask
+
+  task automatic flags_race();
+    int views [TILES];
+    int lengths [$];
+    int unsigned slice;
+    bit [7:0] seen;
+    bit [7:0] kept;
+    for (int f = 0; f < TILES; f++) begin
+      simple_view(views[f], 128, RACE_ROWS, 2, 40.0, 0.6 + 0.1 * f, 30000);
+    end
+
+    // one-beat rows, each marker early, then a last row of the right length
+    lengths = {};
+    for (int r = 0; r < RACE_ROWS - 1; r++) begin
+      lengths.push_back(1);
+    end
+    lengths.push_back(2);
+    load_all(views);
+    wait_load_counts(20000.0, "race loads");
+    sender_allow = 1;
+    queue_slice(slice, views, 0, RACE_ROWS, INPUT_RANDOM, lengths);
+    repeat (200) @(posedge clk);
+
+    foreach (RACE_TILES[i]) begin
+      int tile;
+      int offset;
+      int steps;
+      tile = RACE_TILES[i];
+
+      // find the first offset at which the read misses the tile's event
+      offset = RACE_GUESS[i];
+      race_measure(offset, 1'b0, seen);
+      steps = 0;
+      if (seen[tile]) begin
+        while (seen[tile] && steps < RACE_SEARCH) begin
+          offset++;
+          steps++;
+          race_measure(offset, 1'b0, seen);
+        end
+      end else begin
+        while (!seen[tile] && steps < RACE_SEARCH) begin
+          offset--;
+          steps++;
+          race_measure(offset, 1'b0, seen);
+        end
+        offset++;
+      end
+      if (steps >= RACE_SEARCH) begin
+        fail($sformatf("FLAGS race: tile %0d event not crossed within %0d offsets of %0d", tile, RACE_SEARCH,
+                       RACE_GUESS[i]));
+        continue;
+      end
+      note($sformatf("edges: tile %0d event meets the FLAGS access at offset %0d", tile, offset));
+
+      // sweep the read and the clearing write around that offset
+      for (int o = offset - RACE_WINDOW; o <= offset + RACE_WINDOW; o++) begin
+        race_measure(o, 1'b0, seen);
+        race_measure(o, 1'b1, kept);
+        if ((seen | kept) != 8'hFF) begin
+          fail($sformatf("ROW_ERROR lost at offset %0d: the read saw %b, the clearing write kept %b", o, seen, kept));
+        end
+        if (o == offset && (seen[tile] || !kept[tile])) begin
+          fail($sformatf("FLAGS race at offset %0d: tile %0d read %b, kept %b, expected a miss and a kept event",
+                         o, tile, seen[tile], kept[tile]));
+        end
+      end
+    end
+    sender_allow = -1;
+    wait_drained("race rows");
+    reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+    reg_check(ADDR_FLAGS, 32'h0, "FLAGS after the race");
   endtask
 
   // conflicts: footprints over two channels and east back-pressure
@@ -1242,19 +1520,34 @@ module ddp_tb;
 
   task automatic test_conflicts();
     int views [TILES];
-    real scales [TILES] = '{2.5, -3.0, 3.9, 2.2, -2.7, 5.0, -8.0, 3.3};
+    real scales [TILES] = '{8.0, -3.0, 3.9, 2.2, -2.7, 5.0, -8.0, 2.5};
     int unsigned slice;
+    longint start;
     watchdog_ns = 200000.0;
+
+    // shift each row's centre a little to meet the detector ends at other phases
     for (int f = 0; f < TILES; f++) begin
-      simple_view(views[f], 1024, 24, 64, 512.0, scales[f], random_between(10000, 40000));
+      make_view(views[f], 1024, 24, 64, coord(512.0 - 64.0 * scales[f]), coord(0.37 + 0.11 * f),
+                coord(scales[f]), coord(1.0), 0, random_between(10000, 40000), 0, -8000, 20000);
     end
 
-    note("conflicts: scales 2.2 to 8.0, 24 rows of 64 beats");
+    note("conflicts: beats ahead of the first row pass unchanged through stalls");
     start_up();
     load_all(views);
     wait_load_counts(50000.0, "conflict loads");
+    start = east_beats;
+    drain_percent = 15;
+    queue_loose(LOOSE_BEATS);
+    queue_slice(slice, views, 0, 2, INPUT_RANDOM);
+    wait (east_beats >= start + LOOSE_BEATS);
+    reg_check(ADDR_FLAGS, 32'h00FF_0000, "FLAGS after beats ahead of the first row");
+    reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+    wait_drained("first rows under stalls");
+    drain_percent = 100;
+
+    note("conflicts: scales 2.2 to 8.0, 22 rows of 64 beats");
     pressure_start = east_beats;
-    queue_slice(slice, views, 0, 24, INPUT_RANDOM);
+    queue_slice(slice, views, 2, 22, INPUT_RANDOM);
     pressure_done = 1'b0;
     fork
       begin
@@ -1278,8 +1571,8 @@ module ddp_tb;
     drain_percent = 100;
     sender_gap_percent = 0;
     report_slice(slice, "conflicts");
-    if (slice_beats[slice] != 24 * 64) begin
-      fail($sformatf("conflicts: %0d beats out, expected %0d", slice_beats[slice], 24 * 64));
+    if (slice_beats[slice] != 22 * 64) begin
+      fail($sformatf("conflicts: %0d beats out, expected %0d", slice_beats[slice], 22 * 64));
     end
     reg_check(ADDR_FLAGS, 32'h0, "FLAGS after conflicts");
   endtask
@@ -1472,8 +1765,15 @@ module ddp_tb;
     load_queue.push_back('{feeder: 3'd3, last: 1'b1, data: 64'h0001_0002_0003_0004});
     load_queue.push_back('{feeder: 3'd6, last: 1'b0, data: 64'h0001_0002_0003_0004});
     load_queue.push_back('{feeder: 3'd6, last: 1'b1, data: 64'h0005_0006_0007_0008});
+    loads_done[3]++;
+    loads_done[6]++;
     repeat (60) @(posedge fclk);
     reg_check(ADDR_FLAGS, 32'h0000_4800, "FLAGS after two bad loads");
+
+    // A load of the wrong length still ends at load_last and counts as completed.
+    reg_check(ADDR_LOAD_COUNT_LO, 32'h0100_0000, "LOAD_COUNT_LO after two bad loads");
+    reg_check(ADDR_LOAD_COUNT_HI, 32'h0001_0000, "LOAD_COUNT_HI after two bad loads");
+    reg_check(ADDR_TABLE_STATE, 32'h0000_2080, "TABLE_STATE after two bad loads");
     reg_write(ADDR_FLAGS, 32'h0);
     reg_check(ADDR_FLAGS, 32'h0000_4800, "FLAGS after writing zero");
     reg_write(ADDR_FLAGS, 32'h0000_0800);
@@ -1603,6 +1903,44 @@ module ddp_tb;
     repeat (8) @(posedge fclk);
     check_reset_values(1'b0);
     reg_check(view_address(2, REG_WEIGHT), 32'h0, "WEIGHT after core reset");
+
+    note("ahb: LOAD_COUNT wraps after 256 loads of every feeder");
+    wait_grant();
+    count_wrap();
+  endtask
+
+  // one-beat views loaded 256 times, each freed by a one-beat row
+  task automatic count_wrap();
+    int views [TILES];
+    int unsigned slice;
+    realtime start;
+    for (int f = 0; f < TILES; f++) begin
+      simple_view(views[f], 4, 1, 1, 1.5, 0.25 + 0.1 * f, 20000 + 1000 * f);
+      program_view(f, views[f]);
+    end
+    reg_write(ADDR_CONTROL, 32'h1);
+    start = $realtime;
+    for (int round = 0; round < 255; round++) begin
+      for (int f = 0; f < TILES; f++) begin
+        queue_load(f, views[f]);
+      end
+    end
+
+    // queue all rows as one slice, because the rows of these views are identical
+    queue_slice(slice, views, 0, 255, INPUT_RANDOM);
+    wait_load_counts(200000.0, "255 loads of every feeder");
+    wait_drained("rows of the 255 loads");
+    reg_check(ADDR_LOAD_COUNT_LO, 32'hFFFF_FFFF, "LOAD_COUNT_LO after 255 loads");
+    reg_check(ADDR_LOAD_COUNT_HI, 32'hFFFF_FFFF, "LOAD_COUNT_HI after 255 loads");
+    for (int f = 0; f < TILES; f++) begin
+      queue_load(f, views[f]);
+    end
+    queue_slice(slice, views, 0, 1, INPUT_RANDOM);
+    wait_drained("row of the 256th loads");
+    wait_table_state(32'h0, 2000.0, "tables after the 256th loads");
+    reg_check(ADDR_LOAD_COUNT_LO, 32'h0, "LOAD_COUNT_LO after 256 loads");
+    reg_check(ADDR_LOAD_COUNT_HI, 32'h0, "LOAD_COUNT_HI after 256 loads");
+    note($sformatf("ahb: 2048 loads and 256 rows took %0.0f ns", ($realtime - start) / 1ns));
   endtask
 
   // resets: each reset alone and both together, in mid-traffic
@@ -1805,9 +2143,43 @@ module ddp_tb;
     queue_load(7, views[7]);
     wait_drained("after the lost load");
     wait_load_counts(20000.0, "loads after the lost load");
+
+    // Test mode hands both reset pins straight to the logic and bypasses the synchronizers.
+    note("resets: both resets in test mode");
+    test_mode = 1'b1;
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    repeat (4) @(posedge fclk);
+    test_mode = 1'b0;
+    wait_host();
+    wait_grant();
+    check_reset_values(1'b1);
   endtask
 
   // crossings: resets swept across a register write and a load beat
+  // Start the sweep before the access. A core reset can then reach the fabric
+  // side in the cycle after the address phase.
+  localparam real RESET_LEAD = -5.0;
+
+  task automatic reset_across(bit write, bit [11:0] address, bit [31:0] value, real offset, bit core,
+                              output ahb_response_t response);
+    @(posedge fclk);
+    #(0.123ns);
+    fork
+      begin
+        if (offset < 0.0) begin
+          #(-offset * 1ns);
+        end
+        ahb_single(write, address, value, 3'd2, response);
+      end
+      begin
+        if (offset > 0.0) begin
+          #(offset * 1ns);
+        end
+        pulse_reset(core, !core, RESET_NS);
+      end
+    join
+  endtask
+
   task automatic crossing_views(output int views [TILES]);
     for (int f = 0; f < TILES; f++) begin
       make_view(views[f], (f == 5) ? 12 : 4, 1, 8, coord(0.5), 0, coord(0.3 + 0.05 * f), coord(1.0), 0,
@@ -1850,9 +2222,9 @@ module ddp_tb;
     for (int domain = 0; domain < 2; domain++) begin
       count = 0;
       note($sformatf("crossings: %s reset across a register write", domain_name[domain]));
-      for (int step = 0; 0.123 + 0.5 * step < span; step++) begin
+      for (int step = 0; RESET_LEAD + 0.5 * step < span; step++) begin
         real offset;
-        offset = 0.123 + 0.5 * step;
+        offset = RESET_LEAD + 0.5 * step;
         old_value = $urandom() & 32'h00FF_FFFF;
         new_value = $urandom() & 32'h00FF_FFFF;
         step_value = $urandom() & 32'h00FF_FFFF;
@@ -1860,14 +2232,7 @@ module ddp_tb;
         reg_write(view_address(2, REG_ORIGIN0), old_value);
         reg_write(view_address(2, REG_ORIGIN_STEP), step_value);
         reg_write(view_address(1, REG_ORIGIN0), neighbour_value);
-        @(posedge fclk);
-        fork
-          ahb_single(1'b1, view_address(2, REG_ORIGIN0), new_value, 3'd2, response);
-          begin
-            #(offset * 1ns);
-            pulse_reset(domain == 0, domain == 1, RESET_NS);
-          end
-        join
+        reset_across(1'b1, view_address(2, REG_ORIGIN0), new_value, offset, domain == 0, response);
         wait_host();
         repeat (8) @(posedge fclk);
         if (domain == 0) begin
@@ -1888,6 +2253,42 @@ module ddp_tb;
         end
         reg_check(ADDR_CONTROL, 32'h0, "CONTROL after a reset");
         reg_check(ADDR_FLAGS, 32'h0, "FLAGS after a reset across a write");
+        count++;
+      end
+      note($sformatf("crossings: %0d offsets", count));
+    end
+
+    // A read cut by a reset must not hand its data to the next access. The
+    // first read after the reset therefore goes to another register.
+    for (int domain = 0; domain < 2; domain++) begin
+      count = 0;
+      note($sformatf("crossings: %s reset across a register read", domain_name[domain]));
+      for (int step = 0; RESET_LEAD + 0.6 * step < span; step++) begin
+        real offset;
+        offset = RESET_LEAD + 0.6 * step;
+        old_value = $urandom() & 32'h00FF_FFFF;
+        neighbour_value = $urandom() & 32'h00FF_FFFF;
+        reg_write(view_address(2, REG_ORIGIN0), old_value);
+        reg_write(view_address(1, REG_ORIGIN0), neighbour_value);
+        reset_across(1'b0, view_address(2, REG_ORIGIN0), 32'h0, offset, domain == 0, response);
+        wait_host();
+        repeat (8) @(posedge fclk);
+        if (response.done && !response.error && response.rdata !== old_value) begin
+          fail($sformatf("read across a %s reset at offset %0.3f ns returned %h, register held %h",
+                         domain_name[domain], offset, response.rdata, old_value));
+        end
+        if (domain == 0 && response.done && !response.error && response.done_edge >= core_fall_edge + 3) begin
+          fail($sformatf("read finished after the core reset with OKAY, offset %0.3f ns", offset));
+        end
+        if (domain == 0) begin
+          reg_check(view_address(1, REG_ORIGIN0), 32'h0, "neighbouring ORIGIN0 after a core reset across a read");
+          reg_check(view_address(2, REG_ORIGIN0), 32'h0, "ORIGIN0 after a core reset across its read");
+        end else begin
+          reg_check(view_address(1, REG_ORIGIN0), neighbour_value,
+                    "neighbouring ORIGIN0 after a fabric reset across a read");
+          reg_check(view_address(2, REG_ORIGIN0), old_value, "ORIGIN0 after a fabric reset across its read");
+        end
+        reg_check(ADDR_ID, ID_VALUE, "ID after a reset across a read");
         count++;
       end
       note($sformatf("crossings: %0d offsets", count));
