@@ -53,3 +53,4 @@ $(LIB_DIR)/%.lib:
 include flow/ddp_tile.mk
 -include flow/ddp.mk
 include flow/ci.mk
+include flow/checks.mk

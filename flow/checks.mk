@@ -1,0 +1,147 @@
+# Checks beyond sign-off
+
+.PHONY: checks check-skew check-flat check-slvt check-xprop check-scan check-clock-slew
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Final views of both levels, which the command line can replace
+FLAT_TOP_NETLIST ?= $(BUILD)/ddp/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/ddp/final.spef
+FLAT_TILE_NETLIST ?= $(BUILD)/ddp_tile/final.v
+FLAT_TILE_SPEF ?= $(BUILD)/ddp_tile/final.spef
+FLAT_SDC ?= constraints/ddp.sdc
+TILE_CHECK_SDC ?= constraints/ddp_tile.sdc
+
+# Limits of the specification, section Clock distribution
+INSERTION_LIMIT := 590
+SKEW_LIMIT := 100
+
+# SLVT share of the macro's cells, in percent
+SLVT_LIMIT := 32
+
+# Environment of a flat session: $(call flat_env,MODE,SLOW_LIBS,FAST_LIBS)
+flat_env = FLAT_TOP=ddp DDP_MODE=$(1) LIB_FILES="$(2)" FAST_LIB_FILES="$(3)" MACRO_LIB_FILES=$(CHECK_SRAM_LIB) \
+	NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	SDC_FILE=$(FLAT_SDC)
+
+# Show a session's progress and keep its whole output: $(call progress,NAME,OUTPUT)
+progress = 2>&1 | tee $(2) | grep --line-buffered -E '^($(1)|flat):|Error|ERROR' \
+	|| { echo "$(1): FAIL, see $(2)"; exit 1; }
+
+checks: check-skew check-flat check-slvt check-xprop check-scan check-clock-slew
+
+# Insertion and skew of clk over both levels, flat at the slow corner
+check-skew: | $(LIBS_SS)
+	@rm -rf $(CHECKS_BUILD)/skew && mkdir -p $(CHECKS_BUILD)/skew
+	@echo "check-skew: $(FLAT_TOP_NETLIST) with eight $(FLAT_TILE_NETLIST)"
+	$(call flat_env,func,$(LIBS_SS),) SKEW_REPORT=$(CHECKS_BUILD)/skew/sinks.txt \
+	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	$(call run_layout,scripts/clock_skew.tcl,$(CHECKS_BUILD)/skew/skew.log) \
+	$(call progress,check-skew,$(CHECKS_BUILD)/skew/skew.out)
+	@grep -q '^check-skew: PASS' $(CHECKS_BUILD)/skew/skew.out || { echo "check-skew: FAIL, see $(CHECKS_BUILD)/skew/skew.out"; exit 1; }
+
+# Flat setup and hold in both modes at the slow and fast corners
+check-flat: | $(LIBS_SS) $(LIBS_FF)
+	@rm -rf $(CHECKS_BUILD)/flat && mkdir -p $(CHECKS_BUILD)/flat
+	@echo "check-flat: $(FLAT_TOP_NETLIST) with eight $(FLAT_TILE_NETLIST)"
+	status=0; \
+	for mode in func shift; do \
+		$(call flat_env,$$mode,$(LIBS_SS),$(LIBS_FF)) REPORT_DIR=$(CHECKS_BUILD)/flat \
+		$(call run_layout,scripts/flat_slack.tcl,$(CHECKS_BUILD)/flat/$$mode.log) \
+		2>&1 | tee $(CHECKS_BUILD)/flat/$$mode.out | grep --line-buffered -E '^(check-flat|flat):|Error|ERROR' || status=1; \
+		grep -q '^check-flat: PASS' $(CHECKS_BUILD)/flat/$$mode.out || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-flat: FAIL"; exit 1; fi; \
+	echo "check-flat: PASS func and shift"
+
+# SLVT share over the top and its eight tiles
+check-slvt:
+	$(PYTHON) scripts/vt_share.py --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST) --limit $(SLVT_LIMIT)
+
+# Control outputs after reset, four-state simulation of the RTL
+XPROP_DESIGN ?= design.json
+XPROP_FILES = $(shell $(PYTHON) scripts/design_files.py $(XPROP_DESIGN) files) \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	tb/models/fakeram_256x128.sv tests/reset_x_tb.sv
+XPROP_SEED ?= 1
+
+ifdef run_simulation
+check-xprop:
+	@rm -rf $(CHECKS_BUILD)/xprop && mkdir -p $(CHECKS_BUILD)/xprop
+	printf '%s\n' $(addprefix +incdir+,$(shell $(PYTHON) scripts/design_files.py $(XPROP_DESIGN) inc)) $(XPROP_FILES) \
+		> $(CHECKS_BUILD)/xprop/files.f
+	$(call run_simulation,$(CHECKS_BUILD)/xprop/files.f,reset_x_tb,$(XPROP_SEED)) \
+	$(call progress,xprop,$(CHECKS_BUILD)/xprop/sim.log)
+	@grep -q '^xprop: PASS' $(CHECKS_BUILD)/xprop/sim.log || { echo "check-xprop: FAIL, see $(CHECKS_BUILD)/xprop/sim.log"; exit 1; }
+	@echo "check-xprop: PASS"
+else
+check-xprop:
+	@echo "check-xprop: FAIL no simulator command (run_simulation) in tools/tools.mk"
+	@exit 1
+endif
+
+# Scan shift through every chain of the routed netlists
+# The kit's flop models are built on table primitives, which Verilator runs
+# out of nonblocking order, so the cell models are rebuilt from the kit.
+SCAN_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+SCAN_TILE_NETLIST ?= $(FLAT_TILE_NETLIST)
+CELL_VERILOG := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_SIM_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	--x-initial unique --x-assign unique
+
+$(CHECKS_BUILD)/cells/cells.v: scripts/cell_models.py | $(LIB_DIR)/SEQ_RVT_TT.lib $(LIB_DIR)/SEQ_LVT_TT.lib
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --verilog $(CELL_VERILOG) \
+		--liberty $(LIB_DIR)/SEQ_RVT_TT.lib $(LIB_DIR)/SEQ_LVT_TT.lib --output $@.tmp
+	mv $@.tmp $@
+
+# Trace, build and run one level: $(call scan_level,NAME,BENCH,TRACE_ARGUMENTS,NETLISTS,MORE_SOURCES)
+define scan_level
+	@rm -rf $(CHECKS_BUILD)/scan/$(1) && mkdir -p $(CHECKS_BUILD)/scan/$(1)
+	$(PYTHON) scripts/scan_chains.py $(3) --header $(CHECKS_BUILD)/scan/$(1)/scan_chains.svh $(4)
+	@echo "check-scan: building the $(1) bench, log in $(CHECKS_BUILD)/scan/$(1)/build.log"
+	verilator $(SCAN_SIM_FLAGS) --top-module $(2) -I$(CHECKS_BUILD)/scan/$(1) --Mdir $(CHECKS_BUILD)/scan/$(1)/obj \
+		tests/scan_shift_check.sv tests/$(2).sv $(CHECKS_BUILD)/cells/cells.v $(5) $(4) \
+		> $(CHECKS_BUILD)/scan/$(1)/build.log 2>&1 || { tail -20 $(CHECKS_BUILD)/scan/$(1)/build.log; exit 1; }
+	$(CHECKS_BUILD)/scan/$(1)/obj/V$(2) +verilator+rand+reset+2 +verilator+seed+1 \
+		$(call progress,scan,$(CHECKS_BUILD)/scan/$(1)/sim.log)
+	@grep -q '^scan: PASS' $(CHECKS_BUILD)/scan/$(1)/sim.log || { echo "check-scan: FAIL $(1)"; exit 1; }
+endef
+
+.PHONY: check-scan-tile check-scan-macro
+
+check-scan-tile: $(CHECKS_BUILD)/cells/cells.v
+	$(call scan_level,tile,scan_tile_tb,--top ddp_tile --chains 2,$(SCAN_TILE_NETLIST),)
+
+check-scan-macro: $(CHECKS_BUILD)/cells/cells.v
+	$(call scan_level,macro,scan_macro_tb,--top ddp --chains 20 --block ddp_tile 2,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST),tb/models/fakeram_256x128.sv)
+
+check-scan: check-scan-tile check-scan-macro
+	@echo "check-scan: PASS tile and macro"
+
+# Clock-tree slew where the SDC limits it, each mode and corner at both levels
+check-clock-slew: | $(LIBS_SS) $(LIBS_FF)
+	@rm -rf $(CHECKS_BUILD)/slew && mkdir -p $(CHECKS_BUILD)/slew
+	status=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			libs="$(LIBS_SS)"; [ $$corner = FF ] && libs="$(LIBS_FF)"; \
+			$(call flat_env,$$mode,$$libs,) CORNER=$$corner SLEW_REPORT=$(CHECKS_BUILD)/slew/ddp.$$mode.$$corner.txt \
+			$(call run_layout,scripts/clock_slew.tcl,$(CHECKS_BUILD)/slew/ddp.$$mode.$$corner.log) \
+			2>&1 | tee $(CHECKS_BUILD)/slew/ddp.$$mode.$$corner.out | grep --line-buffered -E '^check-clock-slew:|Error|ERROR' || status=1; \
+			grep -qE '^check-clock-slew: (PASS|.*nothing to measure)' $(CHECKS_BUILD)/slew/ddp.$$mode.$$corner.out || status=1; \
+			FLAT_TOP=ddp_tile DDP_MODE=$$mode LIB_FILES="$$libs" NETLIST=$(FLAT_TILE_NETLIST) SPEF=$(FLAT_TILE_SPEF) \
+			SDC_FILE=$(TILE_CHECK_SDC) CORNER=$$corner SLEW_REPORT=$(CHECKS_BUILD)/slew/ddp_tile.$$mode.$$corner.txt \
+			$(call run_layout,scripts/clock_slew.tcl,$(CHECKS_BUILD)/slew/ddp_tile.$$mode.$$corner.log) \
+			2>&1 | tee $(CHECKS_BUILD)/slew/ddp_tile.$$mode.$$corner.out | grep --line-buffered -E '^check-clock-slew:|Error|ERROR' || status=1; \
+			grep -qE '^check-clock-slew: (PASS|.*nothing to measure)' $(CHECKS_BUILD)/slew/ddp_tile.$$mode.$$corner.out || status=1; \
+		done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-clock-slew: FAIL"; exit 1; fi; \
+	if ! grep -q '^check-clock-slew: PASS' $(CHECKS_BUILD)/slew/*.out; then \
+		echo "check-clock-slew: PASS with nothing to judge, because no SDC limits the slew on clock paths"; \
+	else \
+		echo "check-clock-slew: PASS"; \
+	fi
