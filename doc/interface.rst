@@ -145,7 +145,9 @@ and its last beat is marked ``load_last``. Samples at channels N and above are
 taken as zero.
 
 Beats of different feeders may interleave. Each feeder takes its own beats in
-order, and a load ends at its beat marked ``load_last``.
+order, and a load ends at its beat marked ``load_last``. The core passes a
+feeder at most one beat every second ``clk`` cycle, which is the rate of the
+load port when ``fclk`` runs at half the frequency of ``clk``.
 
 ``load_ready`` is low while the load path is full, while LOAD_ENABLE is 0, and
 while the core domain is in reset.

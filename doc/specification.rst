@@ -151,16 +151,20 @@ costs one extra request cycle, for edge 0.
    * - 1
      - feeder request register (the queue is bypassed when empty)
    * - 2
-     - SRAM address and enable
+     - bank register, after the arbiter
    * - 3
-     - feeder reply register, after the word select
+     - SRAM address and enable, launched on the falling edge before
    * - 4
+     - feeder reply register, after the word select
+   * - 5
      - tile reply register
 
-The read latency without contention is READ_LATENCY = 4 cycles, one less than
-the bound of five. A read that waits behind an earlier conflict on its SRAM, or
-behind an earlier read in its own queue, is contended. The feeder's own
-assertion checks the uncontended latency on every read.
+The read latency without contention is READ_LATENCY = 5 cycles, which is the
+bound. The arbiter has the whole cycle from edge 1 to edge 2, and the falling
+edge that launches the SRAM inputs follows the bank register. A read that waits
+behind an earlier conflict on its SRAM, or behind an earlier read in its own
+queue, is contended. The feeder's own assertion checks the uncontended latency
+on every read.
 
 The tile issues a beat only when every queue after issue has a slot reserved for
 it. After issue nothing stalls except the east output, so the replies, which
@@ -300,6 +304,11 @@ request register and returns it from the feeder's issue, four cycles later at
 the earliest. REQUEST_DEPTH = 6 covers that and leaves two entries for
 conflicts. The parameter loop carries one entry a row and needs PARAM_DEPTH = 2.
 
+The tile reserves an entry of its sum queue when it issues a beat and frees it
+when its back end takes the beat, so the sum queue and the reply queues are
+sized from the read latency, at READ_LATENCY + 4 = 9 entries. That keeps a beat
+a cycle going while replies are in flight.
+
 Floorplan
 ---------
 
@@ -422,10 +431,11 @@ The sign-off timing of the top counts the skew and insertion of its own
 registers only. Insertion and skew over both levels must therefore be measured
 on the flat timing of the routed macro.
 
-The SRAM wrapper launches the SRAM inputs on the falling clock edge. The SRAM
-captures them on the next rising edge (edge 2 of the read path), so its 50 ps
+The SRAM inputs are launched on the falling clock edge, the address and
+enables by the SRAM wrapper and the write data by the integrator. The SRAM
+captures them on the next rising edge (edge 3 of the read path), so its 50 ps
 hold requirement is met with half a cycle to spare and the SRAMs are clocked
-with the flops rather than late. The arbiter keeps the first half of the cycle.
+with the flops rather than late.
 
 Power
 -----
@@ -544,8 +554,8 @@ Regenerate that file whenever you change the arithmetic.
 
    * - RTL assertion
      - Unit
-   * - An uncontended read reaches the feeder reply register two cycles after
-       the feeder request register, so four cycles from tile to tile
+   * - An uncontended read reaches the feeder reply register three cycles
+       after the feeder request register, so five cycles from tile to tile
      - feeder
    * - No SRAM sees a read and a write in one cycle
      - feeder

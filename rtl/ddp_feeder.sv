@@ -1,6 +1,8 @@
 // Detector table feeder
 
-module ddp_feeder (
+module ddp_feeder
+  import ddp_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -49,11 +51,15 @@ module ddp_feeder (
 
   logic             view_done_q;
   logic             load_abort_q;
+  logic             beat_valid_q;
+  logic             beat_last_q;
   logic             beat_take;
   logic             load_start;
+  logic             load_begin;
   logic             table_ready;
 
   logic             write_valid;
+  logic [1:0]       write_port;
   logic             write_last;
   logic             write_error;
   logic [7:0]       write_address;
@@ -66,9 +72,6 @@ module ddp_feeder (
   logic [1:0]       head_bank;
   logic [1:0][7:0]  head_address;
   logic [1:0][1:0]  head_mode;
-  logic [1:0][8:0]  near_word;
-  logic [1:0][8:0]  far_word;
-  logic [1:0]       far;
   logic [1:0][3:0]  stay_age;
   logic [1:0][3:0]  pop_age;
   logic             port1_older;
@@ -107,24 +110,43 @@ module ddp_feeder (
     .scale_negative   (scale_negative)
   );
 
-  // track the table
-  // load_abort comes from far across the top and is held for many cycles, so
-  // it is registered here first.
+  // register the load beat and the abort near the feeder
+  // The dispatcher sends a beat only when this feeder will take it, so the
+  // beat can spend a cycle here and no ready returns within the cycle. The
+  // integrator captures the beat's data on the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       view_done_q <= 1'b0;
       load_abort_q <= 1'b0;
+      beat_valid_q <= 1'b0;
     end else begin
       view_done_q <= view_done;
       load_abort_q <= load_abort;
+      beat_valid_q <= beat_valid;
     end
   end
 
+  always_ff @(posedge clk) begin
+    beat_last_q <= beat_last;
+  end
+
+  // start the row generator a cycle after the load
+  // The row values are first needed when the table is ready, several cycles
+  // later, and the delay keeps the wide row loads off the load_start net.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_begin <= 1'b0;
+    end else begin
+      load_begin <= load_start;
+    end
+  end
+
+  // track the table
   ddp_feeder_table u_table (
     .clk         (clk),
     .rst_n       (rst_n),
-    .beat_valid  (beat_valid),
-    .beat_last   (beat_last),
+    .beat_valid  (beat_valid_q),
+    .beat_last   (beat_last_q),
     .beat_ready  (beat_ready),
     .load_abort  (load_abort_q),
     .write_last  (write_last),
@@ -144,13 +166,15 @@ module ddp_feeder (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .beat_arrive   (beat_valid),
+    .beat_data     (beat_data),
     .beat_take     (beat_take),
     .load_start    (load_start),
-    .beat_last     (beat_last),
-    .beat_data     (beat_data),
+    .beat_last     (beat_last_q),
     .load_abort    (load_abort_q),
     .view_channels (view_channels),
     .write_valid   (write_valid),
+    .write_port    (write_port),
     .write_last    (write_last),
     .write_error   (write_error),
     .write_address (write_address),
@@ -174,9 +198,6 @@ module ddp_feeder (
       .head_bank      (head_bank[i]),
       .head_address   (head_address[i]),
       .head_mode      (head_mode[i]),
-      .near_word      (near_word[i]),
-      .far_word       (far_word[i]),
-      .far            (far[i]),
       .stay_age       (stay_age[i]),
       .pop_age        (pop_age[i]),
       .arrived        (arrived[i]),
@@ -193,16 +214,13 @@ module ddp_feeder (
     .head_valid      (head_valid),
     .head_bank       (head_bank),
     .head_address    (head_address),
-    .near_word       (near_word),
-    .far_word        (far_word),
-    .far             (far),
     .waiting         (waiting),
     .stay_age        (stay_age),
     .pop_age         (pop_age),
     .grant           (grant),
     .port1_older     (port1_older),
     .stamp           (stamp),
-    .write_valid     (write_valid),
+    .write_port      (write_port),
     .write_address   (write_address),
     .write_data_a    (write_data_a),
     .write_data_b    (write_data_b),
@@ -213,9 +231,7 @@ module ddp_feeder (
   );
 
   // hold the table in two banks
-  ddp_sram #(
-    .WRITTEN_BITS (96)
-  ) u_sram_a (
+  ddp_sram u_sram_a (
     .clk          (clk),
     .enable       (sram_enable[0]),
     .write_enable (sram_write[0]),
@@ -224,9 +240,7 @@ module ddp_feeder (
     .read_data    (sram_read_data[0])
   );
 
-  ddp_sram #(
-    .WRITTEN_BITS (96)
-  ) u_sram_b (
+  ddp_sram u_sram_b (
     .clk          (clk),
     .enable       (sram_enable[1]),
     .write_enable (sram_write[1]),
@@ -254,7 +268,7 @@ module ddp_feeder (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .load_start       (load_start),
+    .load_begin       (load_begin),
     .table_ready      (table_ready),
     .view_rows        (view_rows),
     .view_origin      (view_origin),
@@ -294,42 +308,52 @@ module ddp_feeder (
   // A read is uncontended when its own queue is empty, no load is running and
   // the other head does not hold its bank with another word and priority
   // (older, or port 0 when equally old). Its reply must be in the reply
-  // register two cycles later.
+  // register READ_LATENCY - 2 cycles later, because the tile's request and
+  // reply registers take the other two.
+  localparam int FEEDER_LATENCY = READ_LATENCY - 2;
+
   logic [1:0] outranked;
 
   assign outranked[0] = port1_older;
   assign outranked[1] = !port1_older;
 
   for (genvar i = 0; i < 2; i++) begin : g_latency
-    logic blocked;
-    logic uncontended;
-    logic pending;
-    logic due;
+    logic                      blocked;
+    logic                      uncontended;
+    logic [FEEDER_LATENCY-1:0] pending;
 
     assign blocked = head_valid[1-i] && head_bank[1-i] == head_bank[i] && head_address[1-i] != head_address[i] && outranked[i];
     assign uncontended = arrived[i] && !waiting[i] && !blocked && table_state != 2'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pending <= 1'b0;
-        due <= 1'b0;
+        pending <= '0;
       end else begin
-        pending <= uncontended;
-        due <= pending;
+        pending <= {pending[FEEDER_LATENCY-2:0], uncontended};
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst_n && reset_mark == RESET_MARK) begin
-        assert (!due || reply_valid[i]);
+        assert (!pending[FEEDER_LATENCY-1] || reply_valid[i]);
       end
     end
   end
 
-  // check that loads never write a ready table
+  // check that every beat finds the feeder ready, a cycle after the last
+  // A beat that arrives during an abort is dropped with the load.
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_mark == RESET_MARK) begin
+      assert (!(beat_valid_q && !beat_ready && !load_abort_q));
+      assert (!(beat_valid && beat_valid_q));
+    end
+  end
+
+  // check that loads never write a ready table, and the port copies
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == RESET_MARK) begin
       assert (!(write_valid && table_ready));
+      assert (write_port == {2{write_valid}});
     end
   end
 

@@ -7,16 +7,13 @@ module ddp_feeder_arbiter (
   input  logic [1:0]        head_valid,
   input  logic [1:0]        head_bank,
   input  logic [1:0][7:0]   head_address,
-  input  logic [1:0][8:0]   near_word,
-  input  logic [1:0][8:0]   far_word,
-  input  logic [1:0]        far,
   input  logic [1:0]        waiting,
   input  logic [1:0][3:0]   stay_age,
   input  logic [1:0][3:0]   pop_age,
   output logic [1:0]        grant,
   output logic              port1_older,
   output logic [3:0]        stamp,
-  input  logic              write_valid,
+  input  logic [1:0]        write_port,
   input  logic [7:0]        write_address,
   input  logic [95:0]       write_data_a,
   input  logic [95:0]       write_data_b,
@@ -31,12 +28,11 @@ module ddp_feeder_arbiter (
   logic [1:0]      pop;
   logic            conflict;
   logic [1:0]      ready;
-  logic [1:0][8:0] word;
-  logic [1:0]      on_bank;
-  logic            port0_first;
-  logic [1:0][3:0] choice_read;
-  logic [1:0][3:0][7:0] choice_address;
+  logic [1:0][1:0] on_bank;
   logic [1:0]      read;
+  logic [1:0][7:0] read_address;
+  logic [1:0]      read_q;
+  logic [1:0][7:0] read_address_q;
 
   // stamp each cycle
   // A request issues at most eleven cycles after it arrives, because every
@@ -79,41 +75,46 @@ module ddp_feeder_arbiter (
   assign grant[0] = ready[0] && !(conflict && port1_older);
   assign grant[1] = ready[1] && !(conflict && !port1_older);
 
-  // prepare each bank port for every outcome of the compares with N
-  // The address follows the bank and the order alone, not the word compare,
-  // because a merged read has the same address on both ports. Writes take
-  // the port ahead of the choice.
+  // choose the read of each bank, the first head on it
+  // A merged read has the same address on both heads.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < 2; i++) begin
-          word[i] = c[i] ? far_word[i] : near_word[i];
-          on_bank[i] = ready[i] && word[i][0] == 1'(b);
-        end
-        port0_first = on_bank[0] && !(on_bank[1] && port1_older);
-        choice_read[b][c] = |on_bank;
-        if (write_valid) begin
-          choice_address[b][c] = write_address;
-        end else if (port0_first) begin
-          choice_address[b][c] = word[0][8:1];
-        end else begin
-          choice_address[b][c] = word[1][8:1];
-        end
+      for (int i = 0; i < 2; i++) begin
+        on_bank[b][i] = head_valid[i] && head_bank[i] == 1'(b);
+      end
+      read[b] = !table_loading && |on_bank[b];
+      if (on_bank[b][0] && !(on_bank[b][1] && port1_older)) begin
+        read_address[b] = head_address[0];
+      end else begin
+        read_address[b] = head_address[1];
       end
     end
   end
 
+  // register the reads, which spends the spare cycle of the latency bound
+  // The falling edge that launches the SRAM inputs then follows a register,
+  // not the arbiter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= '0;
+    end else begin
+      read_q <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address_q <= read_address;
+  end
+
   // drive the bank ports, the integrator writes in place of reads
-  // The choice is made with two selects rather than an index, so that equal
-  // choices stay known in simulation while an idle request index is unknown.
+  // Writes skip the register, because their data are launched from the
+  // integrator in step with write_port. No read is in the register then,
+  // because reads stop while the table loads.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read[b] = far[1] ? (far[0] ? choice_read[b][3] : choice_read[b][2])
-                       : (far[0] ? choice_read[b][1] : choice_read[b][0]);
-      sram_address[b] = far[1] ? (far[0] ? choice_address[b][3] : choice_address[b][2])
-                               : (far[0] ? choice_address[b][1] : choice_address[b][0]);
-      sram_enable[b] = write_valid || read[b];
-      sram_write[b] = write_valid;
+      sram_address[b] = write_port[b] ? write_address : read_address_q[b];
+      sram_enable[b] = write_port[b] || read_q[b];
+      sram_write[b] = write_port[b];
     end
   end
 
@@ -138,7 +139,7 @@ module ddp_feeder_arbiter (
   // check that reads and writes never share a bank
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == RESET_MARK) begin
-      assert (!(write_valid && |read));
+      assert (!(|write_port && |read_q));
     end
   end
 

@@ -24,6 +24,7 @@ module ddp_feeder_divider (
   logic [26:0] less_two;
   logic [26:0] less_three;
   logic [1:0]  digit;
+  logic [23:0] next_remainder;
   logic [22:0] quotient;
 
   // count twelve radix-4 steps and a sign step
@@ -57,16 +58,17 @@ module ddp_feeder_divider (
   assign less_two = {1'b0, partial} - {2'd0, denominator, 1'b0};
   assign less_three = {1'b0, partial} - {1'b0, triple};
 
+  // choose by the middle compare first, which halves the select depth
+  assign digit[1] = !less_two[26];
+  assign digit[0] = digit[1] ? !less_three[26] : !less_one[26];
+
   always_comb begin
-    if (!less_three[26]) begin
-      digit = 2'd3;
-    end else if (!less_two[26]) begin
-      digit = 2'd2;
-    end else if (!less_one[26]) begin
-      digit = 2'd1;
-    end else begin
-      digit = 2'd0;
-    end
+    case (digit)
+      2'd3: next_remainder = less_three[23:0];
+      2'd2: next_remainder = less_two[23:0];
+      2'd1: next_remainder = less_one[23:0];
+      default: next_remainder = partial[23:0];
+    endcase
   end
 
   // limit the quotient and give it the sign of the numerator
@@ -75,23 +77,17 @@ module ddp_feeder_divider (
   // divide the magnitude shifted left by twelve bits
   // A quotient below 2^23 leaves the top twelve dividend bits below the
   // denominator, so the division starts there. limit catches every quotient
-  // of 2^23 or more, a zero denominator included.
+  // of 2^23 or more, a zero denominator included. The remainder also steps
+  // in the sign step, where nothing reads it, to keep a hold off its input.
   always_ff @(posedge divide_clk) begin
     if (start) begin
       remainder <= {12'd0, magnitude[23:12]};
       digits <= {magnitude[11:0], 12'd0};
       triple <= {2'd0, denominator} + {1'b0, denominator, 1'b0};
       limit <= denominator[23:13] == '0 && denominator[12:0] <= magnitude[23:11];
-    end else if (last_step) begin
-      digits <= negative ? -{1'b0, quotient} : {1'b0, quotient};
     end else begin
-      case (digit)
-        2'd3: remainder <= less_three[23:0];
-        2'd2: remainder <= less_two[23:0];
-        2'd1: remainder <= less_one[23:0];
-        default: remainder <= partial[23:0];
-      endcase
-      digits <= {digits[21:0], digit};
+      remainder <= next_remainder;
+      digits <= last_step ? (negative ? -{1'b0, quotient} : {1'b0, quotient}) : {digits[21:0], digit};
     end
   end
 

@@ -16,9 +16,6 @@ module ddp_feeder_queue
   output logic        head_bank,
   output logic [7:0]  head_address,
   output logic [1:0]  head_mode,
-  output logic [8:0]  near_word,
-  output logic [8:0]  far_word,
-  output logic        far,
   output logic [3:0]  stay_age,
   output logic [3:0]  pop_age,
   output logic        arrived,
@@ -30,29 +27,33 @@ module ddp_feeder_queue
   // needs one entry less than the tile has credits.
   localparam int ENTRIES = REQUEST_DEPTH - 1;
   localparam int POINTER_BITS = $clog2(ENTRIES);
-  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int ENTRY_BITS = 15;
 
   logic                    valid_q;
-  logic [10:0]             index_q;
   logic [3:0]              stamp_q;
   logic                    hold;
   logic                    request_clk;
+  logic                    far;
   logic                    beyond;
   logic [8:0]              word;
   logic [1:0]              mode;
+  logic [8:0]              word_q;
+  logic [1:0]              mode_q;
   logic [ENTRY_BITS-1:0]   entry;
   logic [ENTRIES-1:0][ENTRY_BITS-1:0] queued;
   logic [ENTRIES-1:0]      entry_clk;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [ENTRIES-1:0]      read_select;
-  logic [COUNT_BITS-1:0]   count;
-  logic [COUNT_BITS-1:0]   count_next;
+  logic [ENTRIES-1:0]      filled;
+  logic [ENTRIES-1:0]      filled_next;
   logic [ENTRY_BITS-1:0]   oldest;
   logic [ENTRY_BITS-1:0]   second;
+  logic                    head_clk;
+  logic [10:0]             head_q;
   logic [3:0]              stay_stamp;
   logic [3:0]              pop_stamp;
   logic                    empty;
+  logic                    head_empty;
   logic                    full;
   logic                    push;
   logic                    pop;
@@ -65,7 +66,8 @@ module ddp_feeder_queue
     return pointer + 1'b1;
   endfunction
 
-  assign full = count == COUNT_BITS'(ENTRIES);
+  assign empty = !filled[0];
+  assign full = filled[ENTRIES-1];
 
   // queue the request register unless it issues at once
   // With the queue full and no issue, all credits are out, so the register
@@ -92,32 +94,43 @@ module ddp_feeder_queue
     .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge request_clk) begin
-    index_q <= request_index;
-    stamp_q <= stamp;
-  end
-
   // map the index to a word and a slot choice
   // Indexes at or past N read the last word, the one that holds P[N], and
   // return that slot twice (mode 2 for slot 1, mode 3 for slot 2). An index
   // past the last word is always beyond, one in it only when it is N itself.
-  assign far = index_q[10:1] > {1'b0, last_word};
-  assign beyond = far || (index_q[10:1] == {1'b0, last_word} && index_q[0] && odd_channels);
-  assign word = beyond ? last_word : index_q[9:1];
-  assign mode = beyond ? {1'b1, !odd_channels} : {1'b0, index_q[0]};
-  assign entry = {stamp_q, mode, word};
+  // The compare is made ahead of the request register, so that the arbiter
+  // starts from a settled word.
+  assign far = request_index[10:1] > {1'b0, last_word};
+  assign beyond = far || (request_index[10:1] == {1'b0, last_word} && request_index[0] && odd_channels);
+  assign word = beyond ? last_word : request_index[9:1];
+  assign mode = beyond ? {1'b1, !odd_channels} : {1'b0, request_index[0]};
+
+  always_ff @(posedge request_clk) begin
+    word_q <= word;
+    mode_q <= mode;
+    stamp_q <= stamp;
+  end
+
+  assign entry = {stamp_q, mode_q, word_q};
 
   // store the waiting requests
-  // The read side keeps a one-hot pointer and its own empty flag, because
-  // the head feeds the half-cycle path to the SRAM inputs.
-  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  // The read side keeps a one-hot pointer and the fill level is a
+  // thermometer code, so that a push or pop only shifts them.
+  always_comb begin
+    filled_next = filled;
+    if (push && !pop) begin
+      filled_next = {filled[ENTRIES-2:0], 1'b1};
+    end else if (pop && !push) begin
+      filled_next = {1'b0, filled[ENTRIES-1:1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_select <= ENTRIES'(1);
-      count <= '0;
-      empty <= 1'b1;
+      filled <= '0;
+      head_empty <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= next_pointer(write_pointer);
@@ -125,8 +138,8 @@ module ddp_feeder_queue
       if (pop) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
-      count <= count_next;
-      empty <= count_next == '0;
+      filled <= filled_next;
+      head_empty <= !filled_next[0];
     end
   end
 
@@ -157,15 +170,23 @@ module ddp_feeder_queue
     end
   end
 
-  assign head_valid = valid_q || !empty;
-  assign {head_mode, head_address, head_bank} = empty ? entry[10:0] : oldest[10:0];
+  // keep a copy of the next oldest request
+  // The arbiter reads the queued head from this register instead of through
+  // the read select, chosen by a copy of the empty flag that drives nothing
+  // else.
+  ddp_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop || empty),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-  // offer both word choices of a fresh request
-  // The compare settles late, so the arbiter prepares the bank ports for
-  // either outcome and lets far pick one. A queued head offers its own word
-  // as both choices.
-  assign near_word = empty ? index_q[9:1] : oldest[8:0];
-  assign far_word = empty ? last_word : oldest[8:0];
+  always_ff @(posedge head_clk) begin
+    head_q <= (pop && filled[1]) ? second[10:0] : entry[10:0];
+  end
+
+  assign head_valid = valid_q || !empty;
+  assign {head_mode, head_address, head_bank} = head_empty ? entry[10:0] : head_q;
   assign arrived = valid_q;
   assign waiting = !empty;
 
@@ -173,7 +194,7 @@ module ddp_feeder_queue
   // The arbiter needs the order of two queued heads early in the cycle, so
   // it registers that order a cycle ahead from both choices of each queue.
   assign stay_stamp = empty ? stamp_q : oldest[14:11];
-  assign pop_stamp = (count > COUNT_BITS'(1)) ? second[14:11] : stamp_q;
+  assign pop_stamp = filled[1] ? second[14:11] : stamp_q;
   assign stay_age = stamp + 4'd1 - stay_stamp;
   assign pop_age = stamp + 4'd1 - pop_stamp;
 
@@ -192,10 +213,11 @@ module ddp_feeder_queue
     end
   end
 
-  // check the credit limit
+  // check the credit limit and the head copy
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == RESET_MARK) begin
       assert (!(hold && request_valid));
+      assert (empty || head_q == oldest[10:0]);
     end
   end
 

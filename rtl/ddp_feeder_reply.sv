@@ -13,6 +13,9 @@ module ddp_feeder_reply (
   output logic [127:0]    reply_data
 );
 
+  logic [1:0]      issue_valid;
+  logic [1:0]      issue_bank;
+  logic [1:0][1:0] issue_mode;
   logic [1:0]      tag_valid;
   logic [1:0]      tag_bank;
   logic [1:0][1:0] tag_mode;
@@ -21,20 +24,24 @@ module ddp_feeder_reply (
   logic [1:0][31:0] low;
   logic [1:0][31:0] high;
 
-  // follow each read to the bank output
+  // follow each read through the bank register to the bank output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issue_valid <= '0;
       tag_valid <= '0;
       reply_valid <= '0;
     end else begin
-      tag_valid <= grant;
+      issue_valid <= grant;
+      tag_valid <= issue_valid;
       reply_valid <= tag_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_bank <= head_bank;
-    tag_mode <= head_mode;
+    issue_bank <= head_bank;
+    issue_mode <= head_mode;
+    tag_bank <= issue_bank;
+    tag_mode <= issue_mode;
   end
 
   // select the pair of each port

@@ -17,11 +17,12 @@ module ddp_load_dispatch (
   output logic [7:0]  load_abort
 );
 
-  logic       taken;
-  logic       advance;
   logic       abort_central;
   logic       open;
   logic [7:0] target;
+  logic [7:0] ready_q;
+  logic [7:0] closed;
+  logic [7:0] free;
   logic       beat_clk;
 
   // Abort the feeders' loads during a fabric reset. The abort goes through a
@@ -43,33 +44,59 @@ module ddp_load_dispatch (
   end
 
   // empty the bus in either reset
-  assign open = rst_n && fabric_reset_n;
+  // The resets reach the north band late through their wide nets, so they
+  // close the bus from a local register, one cycle after the reset is seen.
+  always_ff @(posedge clk) begin
+    open <= rst_n && fabric_reset_n;
+  end
 
-  // take the head beat once the bus is free
-  assign taken = |(beat_valid & beat_ready);
-  assign advance = (beat_valid == 8'd0) || taken;
-  assign fifo_pop = open && advance && !fifo_empty;
+  // follow the feeders' ready flags a cycle late
+  // A beat leaves only for a feeder that will take it, so no ready returns
+  // within the cycle. A late ready can only be stale high after a last beat,
+  // which this side sent itself, so each feeder stays closed from its last
+  // beat until its ready is seen low.
+  always_ff @(posedge clk) begin
+    if (!open) begin
+      ready_q <= '0;
+      closed <= '0;
+    end else begin
+      ready_q <= beat_ready;
+      for (int f = 0; f < 8; f++) begin
+        if (fifo_pop && target[f] && fifo_head[64]) begin
+          closed[f] <= 1'b1;
+        end else if (!ready_q[f]) begin
+          closed[f] <= 1'b0;
+        end
+      end
+    end
+  end
 
-  // route the beat by its tag
+  // space each feeder's beats by a cycle, for its integrator's two-cycle sum
+  // The fabric port delivers a beat every second clk cycle at most, so this
+  // costs no load rate.
+  assign free = ready_q & ~closed & ~beat_valid;
+
+  // route the head beat by its tag
   always_comb begin
     for (int f = 0; f < 8; f++) begin
       target[f] = (fifo_head[67:65] == 3'(f));
     end
   end
 
+  // send the head to a free feeder, else hold it and the beats behind it
+  assign fifo_pop = open && !fifo_empty && |(target & free);
+
   always_ff @(posedge clk) begin
     if (!open) begin
       beat_valid <= '0;
-    end else if (fifo_pop) begin
-      beat_valid <= target;
-    end else if (taken) begin
-      beat_valid <= '0;
+    end else begin
+      beat_valid <= fifo_pop ? target : 8'd0;
     end
   end
 
   ddp_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (advance && !fifo_empty),
+    .enable      (fifo_pop),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

@@ -24,7 +24,7 @@ package ddp_pkg;
   localparam int ROWS_BITS = 10;
 
   // table read latency in cycles, tile request register to tile reply register
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
 
   // credits and queue depths on the feeder-to-tile links
   localparam int REQUEST_DEPTH = 6;
