@@ -15,9 +15,10 @@ synthesis_summary = grep -E 'FLOW-04[06]' $(1)
 # Cell counts of a netlist: $(call count_cells,TOP,LIBS,NETLIST,OUT)
 count_cells = $(SYNTH_TOOL) counts --top $(1) $(foreach lib,$(2),--lib $(lib)) -o $(4) $(3)
 
-# Layout: $(call run_layout,SCRIPT,LOG)
+# Layout: $(call run_layout,SCRIPT,LOG); the hook holds the tool's own settings
 LAYOUT_TOOL := laypnr
-run_layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+LAYOUT_HOOK := tools/layout_hook.tcl
+run_layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # Equivalence: reference from the RTL without the scan outputs.
 # $(call write_reference,TOP,LIBS,FILES,OUT,REMOVED_PORTS)
@@ -26,7 +27,9 @@ write_reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) 
 # $(call run_equivalence,FOLDER,JOB,LOG); the checker refuses inputs in its own folder and links in their paths
 run_equivalence = cd $(1) && eqcheck --config $(2) > $(3) 2>&1
 
-# Job file: $(call equivalence_job,FILE,TOP,LIBS,CLOCK,SCAN_ENABLE)
+# Job file: $(call equivalence_job,FILE,TOP,LIBS,CLOCK,SCAN_ENABLE[,RESET])
+# With a reset named, both designs start from it, which registers that power
+# up in any code need.
 define equivalence_job
 	printf '%s\n' \
 		"input_paths:" \
@@ -40,6 +43,7 @@ define equivalence_job
 		"coarse_cells: true" \
 		"clock: ['$(4)']" \
 		"constants: {$(5): 0}" \
+		$(if $(6),"reset: {$(6): 0}" "reset_cycles: 2") \
 		"hints: ['in/stages']" \
 		"threads: $(THREADS)" \
 		"budget_wall_s: 1800" > $(1)
@@ -47,3 +51,7 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Simulation in four states: $(call run_simulation,FILE_LIST,TOP,SEED)
+SIM_TOOL := poppy
+run_simulation = $(SIM_TOOL) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3)
