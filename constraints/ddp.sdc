@@ -13,7 +13,15 @@ if {$ddp_mode ni {func shift}} {
 set shift [expr {$ddp_mode eq "shift"}]
 
 # Core clock
-set clk_period [expr {$shift ? 10000 : 1000}]
+# Synthesis alone reads a clock scaled by DDP_SYNTH_SCALE (0.88 from the
+# flow): it builds every adder as slow as its own estimate allows, and the scan
+# swap, the derates and the feeder strip's wires then add 100 to 300 ps. Every
+# later stage and sign-off read the period unscaled.
+set synth_scale 1.0
+if {[info exists ::env(DDP_SYNTH_SCALE)]} {
+  set synth_scale $::env(DDP_SYNTH_SCALE)
+}
+set clk_period [expr {$shift ? 10000 : 1000 * $synth_scale}]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Fabric clock

@@ -1,6 +1,7 @@
 # Top level stages
 
-.PHONY: top-synth top-units top-floorplan top-scan top-pdn top-place top-picture top-early top-signoff-design
+.PHONY: top-synth top-units top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-gds \
+	top-picture top-early top-signoff-design top-signoff-partial
 
 TOP_BUILD := $(BUILD)/ddp
 TOP_DESIGN ?= design.json
@@ -17,6 +18,8 @@ TOP_INCLUDE = $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN) inc)
 # command line (TOP_TILE_LEF=... TOP_TILE_LIB=...).
 TOP_TILE_LEF ?= $(TILE_ABSTRACT)/ddp_tile.lef
 TOP_TILE_LIB ?= $(TILE_ABSTRACT)/ddp_tile_SS.lib
+TOP_TILE_FAST_LIB ?= $(TILE_ABSTRACT)/ddp_tile_FF.lib
+TOP_TILE_GDS ?= $(TILE_BUILD)/final.gds
 
 # Free the kit's one flop with an asynchronous clear, which the reset
 # synchronizers need, and the falling-edge flops that launch the SRAM inputs.
@@ -35,8 +38,11 @@ TOP_ENV = DESIGN_NAME=ddp \
 	DONT_USE="$(TOP_DONT_USE)"
 
 # Synthesis, with the tile and the SRAM by their Liberty
+# Synthesis clock scale, for the margin that the constraints explain
+TOP_SYNTH_SCALE := 0.88
+
 TOP_SYNTH_ENV = SYNTH_TOP=ddp SYNTH_FILES="$(TOP_FILES)" SYNTH_INCLUDE="$(TOP_INCLUDE)" SYNTH_LIBS="$(LIBS_SS)" \
-	SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TOP_TILE_LIB)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TOP_TILE_LIB)" SYNTH_SDC=$(TOP_SDC) DDP_SYNTH_SCALE=$(TOP_SYNTH_SCALE) \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(TOP_DONT_USE)"
 
 $(TOP_BUILD)/stamps/synth.sha: FORCE | $(LIBS_SS) $(TOP_TILE_LIB)
@@ -62,17 +68,21 @@ $(TOP_BUILD)/units/units.txt: $(TOP_BUILD)/synth/synth.v
 
 top-units: $(TOP_BUILD)/units/units.txt
 
-# Layout stages: $(call top_stage,NAME,PREVIOUS)
+# Stages behind the clock tree time the fast corner as well
+TOP_BACK_ENV = FAST_LIB_FILES="$(LIBS_FF)" TILE_FAST_LIB=$(TOP_TILE_FAST_LIB)
+TOP_BACK_FILES = flow/ddp/tree.tcl flow/common/report.tcl flow/common/checks.tcl $(TOP_TILE_FAST_LIB)
+
+# Layout stages: $(call top_stage,NAME,PREVIOUS[,ENVIRONMENT,MORE_INPUTS])
 define top_stage
-$(TOP_BUILD)/stamps/$(1).sha: $(2) FORCE | $(LIBS_SS)
-	@$(HASH) $$@ $(2) flow/ddp/$(1).tcl $(TOP_TCL) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) tools/tools.mk $(LAYOUT_HOOK) Makefile flow/ddp.mk
+$(TOP_BUILD)/stamps/$(1).sha: $(2) FORCE | $(LIBS_SS) $(LIBS_FF)
+	@$(HASH) $$@ $(2) flow/ddp/$(1).tcl $(TOP_TCL) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(4) tools/tools.mk $(LAYOUT_HOOK) Makefile flow/ddp.mk
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "stage $(1) of ddp, log in $(TOP_BUILD)/logs/$(1).log"
-	$(TOP_ENV) $$(call run_layout,flow/ddp/$(1).tcl,$(TOP_BUILD)/logs/$(1).log) > /dev/null \
+	$(TOP_ENV) $(3) $$(call run_layout,flow/ddp/$(1).tcl,$(TOP_BUILD)/logs/$(1).log) > /dev/null \
 		|| { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan|place|ddp):' $(TOP_BUILD)/logs/$(1).log
+	@grep -E '^(floorplan|scan|place|cts|grt|route|final|tree|report|check|ddp):' $(TOP_BUILD)/logs/$(1).log
 
 top-$(1): $(TOP_BUILD)/$(1).odb
 endef
@@ -81,6 +91,27 @@ $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth/synth.v))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
+$(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
+
+# GDS from the kit's cells and the tile's own GDS
+# The platform ships no layout of the SRAM, which stays an empty cell.
+TOP_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.odb FORCE
+	@$(HASH) $@ $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/ddp/gds.py Makefile flow/ddp.mk
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
+	@echo "GDS of ddp, log in $(TOP_BUILD)/logs/gds.log"
+	TILE_LEF=$(TOP_TILE_LEF) KIT_GDS="$(TOP_KIT_GDS)" TILE_GDS=$(TOP_TILE_GDS) \
+		klayout -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_file=$@.tmp -r flow/ddp/gds.py \
+		> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	@grep '^gds:' $(TOP_BUILD)/logs/gds.log
+
+top-gds: $(TOP_BUILD)/final.gds
 
 # Picture of the placed top
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/ddp/picture.tcl
@@ -89,7 +120,14 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/ddp/picture.tcl
 		|| { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 	@echo "picture in $@"
 
-top-picture: $(TOP_BUILD)/place.png
+# Picture of the routed top
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/ddp/picture.tcl
+	TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/ddp/picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/final_picture.log; exit 1; }
+	@echo "picture in $@"
+
+top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
 # Sign-off checks that run before routing
 top-early: $(TOP_BUILD)/place.odb
@@ -97,3 +135,7 @@ top-early: $(TOP_BUILD)/place.odb
 
 top-signoff-design:
 	signoff run signoff/ddp.toml --only lock,design
+
+# Timing, electrical and clock checks on the routed top, short of a full run
+top-signoff-partial: $(TOP_BUILD)/final.gds
+	signoff run signoff/ddp.toml --only slack,electrical,clocks --out $(BUILD)/signoff_top_partial

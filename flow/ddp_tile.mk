@@ -1,13 +1,13 @@
 # Tile partition stages
 
-.PHONY: tile-synth tile-units tile-picture tile-floorplan tile-scan tile-pdn tile-place tile-abstract tile-equiv tile-early tile-signoff-design
+.PHONY: tile-synth tile-units tile-picture tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-equiv tile-early tile-signoff tile-signoff-design
 
 TILE_BUILD := $(BUILD)/ddp_tile
 TILE_DESIGN ?= designs/ddp_tile.json
 TILE_SDC := constraints/ddp_tile.sdc
 TILE_FILES = $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN) files)
 TILE_INCLUDE = $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN) inc)
-ABSTRACT_SOURCE ?= place
+ABSTRACT_SOURCE ?= final
 
 # Environment of every layout stage
 TILE_ENV = DESIGN_NAME=ddp_tile \
@@ -45,16 +45,20 @@ $(TILE_BUILD)/units/units.txt: $(TILE_BUILD)/synth/synth.v
 
 tile-units: $(TILE_BUILD)/units/units.txt
 
-# Layout stages: $(call tile_stage,NAME,PREVIOUS,COMMON_SCRIPTS)
+# Stages behind the clock tree time the fast corner too
+TILE_TREE_ENV = FAST_LIB_FILES="$(LIBS_FF)"
+
+# Layout stages: $(call tile_stage,NAME,PREVIOUS,COMMON_SCRIPTS,ENVIRONMENT)
 define tile_stage
-$(TILE_BUILD)/stamps/$(1).sha: $(2) FORCE | $(LIBS_SS)
-	@$(HASH) $$@ $(2) flow/ddp_tile/$(1).tcl $(addprefix flow/common/,$(3)) $(TILE_SDC) tools/tools.mk Makefile flow/ddp_tile.mk
+$(TILE_BUILD)/stamps/$(1).sha: $(2) FORCE | $(LIBS_SS) $(LIBS_FF)
+	@$(HASH) $$@ $(2) flow/ddp_tile/$(1).tcl $(addprefix flow/common/,$(3)) $(TILE_SDC) tools/tools.mk $(LAYOUT_HOOK) Makefile flow/ddp_tile.mk
 
 $(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/stamps/$(1).sha
 	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 	@echo "stage $(1) of ddp_tile, log in $(TILE_BUILD)/logs/$(1).log"
-	$(TILE_ENV) $$(call run_layout,flow/ddp_tile/$(1).tcl,$(TILE_BUILD)/logs/$(1).log) > /dev/null \
+	$(TILE_ENV) $(4) $$(call run_layout,flow/ddp_tile/$(1).tcl,$(TILE_BUILD)/logs/$(1).log) > /dev/null \
 		|| { tail -30 $(TILE_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h '^report:' $(TILE_BUILD)/logs/$(1).log || true
 
 tile-$(1): $(TILE_BUILD)/$(1).odb
 endef
@@ -63,6 +67,25 @@ $(eval $(call tile_stage,floorplan,$(TILE_BUILD)/synth/synth.v,setup.tcl checks.
 $(eval $(call tile_stage,scan,$(TILE_BUILD)/floorplan.odb,setup.tcl scan.tcl))
 $(eval $(call tile_stage,pdn,$(TILE_BUILD)/scan.odb,setup.tcl checks.tcl))
 $(eval $(call tile_stage,place,$(TILE_BUILD)/pdn.odb,setup.tcl checks.tcl scan.tcl report.tcl))
+$(eval $(call tile_stage,cts,$(TILE_BUILD)/place.odb,setup.tcl checks.tcl scan.tcl report.tcl,$(TILE_TREE_ENV)))
+$(eval $(call tile_stage,grt,$(TILE_BUILD)/cts.odb,setup.tcl checks.tcl scan.tcl report.tcl,$(TILE_TREE_ENV)))
+$(eval $(call tile_stage,route,$(TILE_BUILD)/grt.odb,setup.tcl checks.tcl report.tcl,$(TILE_TREE_ENV)))
+$(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,setup.tcl checks.tcl scan.tcl report.tcl,$(TILE_TREE_ENV)))
+
+# GDS: the final DEF with the kit's cell layouts, merged by KLayout
+TILE_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(TILE_BUILD)/stamps/gds.sha: $(TILE_BUILD)/final.odb FORCE
+	@$(HASH) $@ $(TILE_BUILD)/final.def flow/ddp_tile/gds.py Makefile flow/ddp_tile.mk
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.sha
+	@echo "GDS of ddp_tile, log in $(TILE_BUILD)/logs/gds.log"
+	GDS_FILES="$(TILE_KIT_GDS)" klayout -zz -rd def_file=$(TILE_BUILD)/final.def -rd gds_file=$@.tmp \
+		-r flow/ddp_tile/gds.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	@grep '^gds:' $(TILE_BUILD)/logs/gds.log
+
+tile-gds: $(TILE_BUILD)/final.gds
 
 # Picture of the placement, drawn by OpenROAD
 $(TILE_BUILD)/reports/place.png: $(TILE_BUILD)/place.odb flow/ddp_tile/picture.tcl
@@ -70,7 +93,12 @@ $(TILE_BUILD)/reports/place.png: $(TILE_BUILD)/place.odb flow/ddp_tile/picture.t
 	openroad -exit -no_splash flow/ddp_tile/picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1 \
 		|| { tail -20 $(TILE_BUILD)/logs/picture.log; exit 1; }
 
-tile-picture: $(TILE_BUILD)/reports/place.png
+# Picture of the routed metal, drawn by KLayout from the GDS
+$(TILE_BUILD)/reports/final.png: $(TILE_BUILD)/final.gds flow/ddp_tile/gds_picture.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -r flow/ddp_tile/gds_picture.py > $(TILE_BUILD)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(TILE_BUILD)/logs/final_picture.log; exit 1; }
+
+tile-picture: $(TILE_BUILD)/reports/place.png $(TILE_BUILD)/reports/final.png
 
 # Abstract: LEF and one Liberty view a corner, each corner in a session of its own
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
@@ -92,17 +120,18 @@ tile-abstract: $(TILE_VIEWS) $(TILE_ABSTRACT)/ddp_tile.lef
 
 # Equivalence of the last netlist with the RTL, scan held off
 TILE_EQUIV := $(TILE_BUILD)/equiv
+EQUIV_SOURCE ?= final
 
-$(TILE_BUILD)/stamps/equiv.sha: $(TILE_BUILD)/place.odb FORCE | $(LIBS_SS)
-	@$(HASH) $@ $(TILE_BUILD)/place.v $(TILE_BUILD)/synth/synth.v $(TILE_DESIGN) $(TILE_FILES) tools/tools.mk scripts/strip_ports.py
+$(TILE_BUILD)/stamps/equiv.sha: $(TILE_BUILD)/$(EQUIV_SOURCE).odb FORCE | $(LIBS_SS)
+	@$(HASH) $@ $(TILE_BUILD)/$(EQUIV_SOURCE).v $(TILE_BUILD)/synth/synth.v $(TILE_DESIGN) $(TILE_FILES) tools/tools.mk scripts/strip_ports.py
 
 $(TILE_EQUIV)/equiv.log: $(TILE_BUILD)/stamps/equiv.sha
 	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
 	@echo "equivalence of ddp_tile, log in $@"
 	$(call write_reference,ddp_tile,$(LIBS_SS),$(TILE_FILES),$(TILE_EQUIV)/in/ref.v,scan_out)
-	$(PYTHON) scripts/strip_ports.py ddp_tile scan_out < $(TILE_BUILD)/place.v > $(TILE_EQUIV)/in/net.v
+	$(PYTHON) scripts/strip_ports.py ddp_tile scan_out < $(TILE_BUILD)/$(EQUIV_SOURCE).v > $(TILE_EQUIV)/in/net.v
 	cp -r $(TILE_BUILD)/synth/stages $(TILE_EQUIV)/in/stages
-	$(call equivalence_job,$(TILE_EQUIV)/job.yaml,ddp_tile,$(realpath $(LIBS_SS)),clk,scan_en)
+	$(call equivalence_job,$(TILE_EQUIV)/job.yaml,ddp_tile,$(realpath $(LIBS_SS)),clk,scan_en,rst_n)
 	($(call run_equivalence,$$(realpath $(TILE_EQUIV)),job.yaml,equiv.log.tmp)) \
 		|| { tail -20 $(TILE_EQUIV)/equiv.log.tmp; exit 1; }
 	mv $(TILE_EQUIV)/equiv.log.tmp $@
@@ -113,6 +142,10 @@ tile-equiv: $(TILE_EQUIV)/equiv.log
 # Sign-off checks that run before routing
 tile-early: $(TILE_BUILD)/place.odb
 	signoff run signoff/ddp_tile.toml --early $(TILE_BUILD)/place.def
+
+# Whole sign-off of the routed tile
+tile-signoff: $(TILE_BUILD)/final.gds
+	signoff run signoff/ddp_tile.toml -j $(THREADS)
 
 tile-signoff-design:
 	signoff run signoff/ddp_tile.toml --only lock,design

@@ -9,7 +9,8 @@ tile_gds = "build/ddp_tile/final.gds"
 
 [files]
 synth = "build/ddp/synth/synth.v"
-def = "build/ddp/place.def"
+def = "build/ddp/final.def"
+gds = "build/ddp/final.gds"
 
 # Modes: one SDC, chosen by DDP_MODE
 [[mode]]

@@ -4,7 +4,8 @@ design = "designs/ddp_tile.json"
 
 [files]
 synth = "build/ddp_tile/synth/synth.v"
-def = "build/ddp_tile/place.def"
+def = "build/ddp_tile/final.def"
+gds = "build/ddp_tile/final.gds"
 
 # Modes: one SDC, chosen by DDP_MODE
 [[mode]]
@@ -47,3 +48,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches two chains after placement"
+
+# Table reply bits that the tile does not read
+[[allow]]
+what = "unread_input"
+names = [
+    "reply_data[26]", "reply_data[27]", "reply_data[28]", "reply_data[29]", "reply_data[30]",
+    "reply_data[31]", "reply_data[49]", "reply_data[50]", "reply_data[51]", "reply_data[52]",
+    "reply_data[53]", "reply_data[54]", "reply_data[55]", "reply_data[56]", "reply_data[57]",
+    "reply_data[58]", "reply_data[59]", "reply_data[60]", "reply_data[61]", "reply_data[62]",
+    "reply_data[63]", "reply_data[90]", "reply_data[91]", "reply_data[92]", "reply_data[93]",
+    "reply_data[94]", "reply_data[95]", "reply_data[113]", "reply_data[114]", "reply_data[115]",
+    "reply_data[116]", "reply_data[117]", "reply_data[118]", "reply_data[119]", "reply_data[120]",
+    "reply_data[121]", "reply_data[122]", "reply_data[123]", "reply_data[124]", "reply_data[125]",
+    "reply_data[126]", "reply_data[127]"
+]
+reason = "a valid table holds |P| <= 2^25 with neighbours one 16-bit sample apart, so each port's reply queue keeps only P[k] bits 25:0 and P[k+1] bits 16:0"

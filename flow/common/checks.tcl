@@ -89,3 +89,39 @@ proc check_macros {} {
     }
     puts "check: [expr {[llength $boxes] / 2}] macros legal"
 }
+
+# Check the routes afresh and return the router's violation count
+proc route_violations {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} {
+        error "route_violations: the router wrote no report $report"
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Fail on a row site that no cell covers
+proc check_fill {} {
+    set block [ord::get_db_block]
+    set rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        incr rows [expr {[$box dx] * [$box dy]}]
+    }
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+            continue
+        }
+        incr cells [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    if {$cells != $rows} {
+        set open [expr {double($rows - $cells) / [$block getDbUnitsPerMicron] ** 2}]
+        error [format "check_fill: %.3f um2 of the rows hold no cell" $open]
+    }
+    puts "check: every row filled"
+}

@@ -219,7 +219,9 @@ proc release_tie {net} {
 }
 # Trace every chain from its input port to its output port, through buffers
 # and inverters that repair may have put on the way, and fail on a break, a
-# fork or a scan flop that no chain reaches.
+# fork or a scan flop that no chain reaches. A scan input can sit behind the
+# flop's own functional inverter and three rebuffering inverters, so the
+# search goes eight cells deep.
 proc scan_check {chains in_port out_port} {
     set block [ord::get_db_block]
     set total 0
@@ -236,7 +238,7 @@ proc scan_check {chains in_port out_port} {
         while {1} {
             set next {}
             set frontier [list $net]
-            for {set depth 0} {$depth < 4 && ![llength $next]} {incr depth} {
+            for {set depth 0} {$depth < 8 && ![llength $next]} {incr depth} {
                 set wider {}
                 foreach candidate $frontier {
                     if {$candidate eq $end} {

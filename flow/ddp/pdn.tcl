@@ -30,9 +30,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Join the tiles' M5 straps to M6
+# The macro grids leave M6 to M7 to the core grid. Vias of their own there
+# fell 8 nm from the core grid's at every crossing, and the router's check
+# counted 30,000 V6 spacing faults.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells ddp_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tile -layers {M5 M6}
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Join the SRAMs' M4 pins through M5 straps
 # The grid's halo is half the rows' 1 um, so that the core's M5 straps reach
@@ -41,7 +43,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 

@@ -62,10 +62,11 @@ proc loop_order {insts strip} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-# Flop clocked straight from a clock port
+# Rising-edge flop clocked straight from a clock port
+# The falling-edge flops that launch the SRAM inputs hang on the port too.
 proc on_clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
-  expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+  expr {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [string match SDFH* [[$inst getMaster] getName]]}
 }
 
 # Put flops on the port clock at both ends of a chain
@@ -174,8 +175,15 @@ foreach line $chain_report {
 global_placement -timing_driven -skip_io -density $density
 estimate_parasitics -placement
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, repair slew, load and fanout, then legalize
+buffer_ports
 repair_design
+
+# Repair the last setup paths
+# A few integrator adder chains stay long after synthesis at its scaled clock;
+# sizing and Vt swaps on those paths are cheaper than another pipeline stage.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

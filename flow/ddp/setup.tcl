@@ -23,12 +23,28 @@ foreach lef [setting SC_LEF] {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef [setting TILE_LEF]
 
-# Read the slow corner's timing
-foreach lib [setting LIB_FILES] {
-  read_liberty $lib
+# Read the timing views
+# Stages behind the clock tree add the fast corner through FAST_LIB_FILES, so
+# that hold is repaired where it binds. The SRAM has one view for both.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [setting LIB_FILES] {
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner slow $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner slow [setting TILE_LIB]
+  foreach lib [setting FAST_LIB_FILES] {
+    read_liberty -corner fast $lib
+  }
+  read_liberty -corner fast $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner fast [setting TILE_FAST_LIB]
+} else {
+  foreach lib [setting LIB_FILES] {
+    read_liberty $lib
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty [setting TILE_LIB]
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty [setting TILE_LIB]
 
 # Read the SDC and the layout tool's own settings
 # Each object query of the SDC is wrapped for the read, so that an empty
@@ -77,10 +93,29 @@ proc load_stage {name} {
   source $::platform/setRC.tcl
 }
 
+# Read the constraints again against the built tree
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC measures as it is read, so the wires must be estimated first.
+proc follow_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+}
+
 # Save a stage as database, DEF and netlist
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
   write_verilog $::results/$name.v
   puts "ddp: wrote $::results/$name.odb, .def and .v"
+}
+
+# Extract the routed wires and annotate them at every corner
+# The extractor's own result does not reach the timer, so it goes through
+# a SPEF file.
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
 }
