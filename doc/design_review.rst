@@ -5,7 +5,9 @@ The architecture of Chambal-DDP was reviewed before any RTL was written. Each
 finding was worked out as a concrete case that fails on the plan as it then
 stood, and the plan and the specification were changed to remove it. Findings
 R1 to R7 come from that review. Findings S1 to S4 come from a second review,
-made by reading the specification.
+made by reading the specification. Findings L1 to L3 came later, from the first
+placed top level and from the tile's own checks, and changed the plan in the
+same way.
 
 A finding is high when it gives wrong voxels, loses data or stops the stream in
 normal use, and medium when it misses a limit or corrupts data only after a
@@ -180,6 +182,40 @@ Findings
        as completed (Chambal-DDP interface, section Registers).
      - ``+test=resets`` (LOST and LOAD_COUNT after each reset, resent loads
        checked through the voxels), ``+test=ahb`` (the LOAD_COUNT fields)
+   * - L1
+     - Half-cycle SRAM launch. With a read latency of four, the arbiter had the
+       first half of cycle 1 to choose the reads, compare each index with N and
+       drive the falling-edge address flops. Placed at the slow corner, 128
+       address and enable flops of the feeders missed by up to 170 ps.
+     - High
+     - The spare cycle of the five-cycle bound is taken: READ_LATENCY = 5, the
+       arbiter's choice is registered and the falling edge follows it, and the
+       k >= N decision moves ahead of the feeder request register. The tile's
+       sum and reply queues grow to nine entries with the parameter.
+     - Feeder assertion on the uncontended latency of every read,
+       ``+test=workload`` (rate unchanged at 1.99 voxels a cycle)
+   * - L2
+     - Load handshake across the die. The dispatcher in the north band used
+       each feeder's ``beat_ready`` in the cycle it was raised. The path from
+       its valid register to the far feeders and back through the pop logic
+       took 1,289 ps at the slow corner (-362 ps).
+     - Medium
+     - The dispatcher keeps a registered copy of each feeder's ready and a
+       closed flag after each last beat, and sends a beat only where it will be
+       taken, at most one every second cycle per feeder. The behaviour at the
+       port is unchanged.
+     - Feeder assertion that every arriving beat finds the feeder ready,
+       ``+test=reload`` and ``+test=resets``
+   * - L3
+     - A row marker that cuts the last row of a view short. The tile never
+       sees the end of the row marked ``param_last``, so ``view_done`` never
+       rises, the table is never freed and the next load waits forever. Beats
+       past the last row also keep reading a table that may be reloading.
+     - Medium
+     - No change to the design. Such a stream sets ROW_ERROR, and the
+       interface states that the view's results and end are then undefined
+       and that the core must be reset and loaded again.
+     - ``+test=edges`` (ROW_ERROR on early and missing markers)
 
 Points the requirements left open
 ---------------------------------
