@@ -74,7 +74,7 @@ TOP_BACK_FILES = flow/ddp/tree.tcl flow/common/report.tcl flow/common/checks.tcl
 
 # Layout stages: $(call top_stage,NAME,PREVIOUS[,ENVIRONMENT,MORE_INPUTS])
 define top_stage
-$(TOP_BUILD)/stamps/$(1).sha: $(2) FORCE | $(LIBS_SS) $(LIBS_FF)
+$(TOP_BUILD)/stamps/$(1).sha: $(2) $(4) FORCE | $(LIBS_SS) $(LIBS_FF) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 	@$(HASH) $$@ $(2) flow/ddp/$(1).tcl $(TOP_TCL) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(4) tools/tools.mk $(LAYOUT_HOOK) Makefile flow/ddp.mk
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
@@ -100,7 +100,7 @@ $(eval $(call top_stage,final,$(TOP_BUILD)/route.odb,$(TOP_BACK_ENV),$(TOP_BACK_
 # The platform ships no layout of the SRAM, which stays an empty cell.
 TOP_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
-$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.odb FORCE
+$(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) FORCE
 	@$(HASH) $@ $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/ddp/gds.py Makefile flow/ddp.mk
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
