@@ -123,7 +123,7 @@ TILE_EQUIV := $(TILE_BUILD)/equiv
 EQUIV_SOURCE ?= final
 
 $(TILE_BUILD)/stamps/equiv.sha: $(TILE_BUILD)/$(EQUIV_SOURCE).odb FORCE | $(LIBS_SS)
-	@$(HASH) $@ $(TILE_BUILD)/$(EQUIV_SOURCE).v $(TILE_BUILD)/synth/synth.v $(TILE_DESIGN) $(TILE_FILES) tools/tools.mk scripts/strip_ports.py
+	@$(HASH) $@ $(TILE_BUILD)/$(EQUIV_SOURCE).v $(TILE_BUILD)/synth/synth.v $(TILE_DESIGN) $(TILE_FILES) tools/tools.mk flow/ddp_tile.mk scripts/strip_ports.py
 
 $(TILE_EQUIV)/equiv.log: $(TILE_BUILD)/stamps/equiv.sha
 	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
@@ -131,7 +131,7 @@ $(TILE_EQUIV)/equiv.log: $(TILE_BUILD)/stamps/equiv.sha
 	$(call write_reference,ddp_tile,$(LIBS_SS),$(TILE_FILES),$(TILE_EQUIV)/in/ref.v,scan_out)
 	$(PYTHON) scripts/strip_ports.py ddp_tile scan_out < $(TILE_BUILD)/$(EQUIV_SOURCE).v > $(TILE_EQUIV)/in/net.v
 	cp -r $(TILE_BUILD)/synth/stages $(TILE_EQUIV)/in/stages
-	$(call equivalence_job,$(TILE_EQUIV)/job.yaml,ddp_tile,$(realpath $(LIBS_SS)),clk,scan_en,rst_n)
+	$(call equivalence_job,$(TILE_EQUIV)/job.yaml,ddp_tile,$(realpath $(LIBS_SS)),clk,scan_en)
 	($(call run_equivalence,$$(realpath $(TILE_EQUIV)),job.yaml,equiv.log.tmp)) \
 		|| { tail -20 $(TILE_EQUIV)/equiv.log.tmp; exit 1; }
 	mv $(TILE_EQUIV)/equiv.log.tmp $@

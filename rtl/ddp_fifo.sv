@@ -57,7 +57,14 @@ module ddp_fifo #(
     end
   end
 
-  assign head = entries[read_pointer];
+  // Read entry 0 for a pointer past the last entry, which no run from reset
+  // reaches. The head is then defined in every state, so the netlist can be
+  // proved equal to this RTL without a reset sequence.
+  if (DEPTH == (1 << POINTER_BITS)) begin : g_whole_range
+    assign head = entries[read_pointer];
+  end else begin : g_part_range
+    assign head = (read_pointer < POINTER_BITS'(DEPTH)) ? entries[read_pointer] : entries[0];
+  end
   assign empty = (count == '0);
   assign full = (count == ($clog2(DEPTH+1))'(DEPTH));
 
