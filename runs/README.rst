@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% OCV and
+30 ps of setup uncertainty, and hold at FF, unless the row says otherwise.
+Each record gives the cause, the fix and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``r01_first_synthesis``
+     - 927ebb7
+     - tile, top
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 14,828 and 40,523 cells
+   * - ``r02_tile_placement``
+     - 927ebb7
+     - tile
+     - final
+     - +46.0 ps
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 2,799 um2
+   * - ``r03_top_placement``
+     - 927ebb7
+     - top
+     - placement
+     - -362.3 ps
+     - -32.6 ns
+     - -6.6 ps (SS, ideal)
+     -
+     -
+     - 68,249 um2
+   * - ``r03_top_placement``
+     - d48f51f
+     - top
+     - placement
+     - -294.6 ps
+     - -12.0 ns
+     -
+     -
+     -
+     - 40,296 cells
+   * - ``r03_top_placement``
+     - 1a20452
+     - top
+     - placement
+     - +33.2 ps
+     - 0
+     - +18.0 ps (SS, ideal)
+     -
+     -
+     - 68,563 um2
+   * - ``r04_routed_macro``
+     - d646116
+     - tile
+     - final
+     - +45.6 ps
+     - 0
+     - +12.4 ps
+     - 0
+     - 0
+     - 2,897 um2
+   * - ``r04_routed_macro``
+     - d646116
+     - top
+     - final
+     - +79.4 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 69,034 um2
+   * - ``r05_tile_equivalence``
+     - b4c619a
+     - tile
+     - placement
+     - +29.4 ps
+     - 0
+     - +15.9 ps (SS, ideal)
+     -
+     -
+     - 15,924 cells
+
+The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
+from the routed layouts of run ``r04_routed_macro``.
