@@ -16,3 +16,23 @@ check-floorplan-top: $(TOP_BUILD)/floorplan.odb
 # Early sign-off of the top on its synthesized netlist
 top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_VIEWS) $(TILE_ABSTRACT)/ddp_tile.lef
 	signoff run signoff/ddp.toml --early $(TOP_BUILD)/synth/synth.v
+
+# Testbench in four states, one run: make bench-four-state TEST=ahb
+TEST ?= workload
+FOUR_STATE_BUILD := $(BUILD)/four_state
+
+bench-four-state:
+	@mkdir -p $(FOUR_STATE_BUILD)
+	printf '%s\n' +incdir+rtl $(shell $(PYTHON) scripts/design_files.py design.json files) \
+		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
+		> $(FOUR_STATE_BUILD)/files.f
+	$(call run_simulation,$(FOUR_STATE_BUILD)/files.f,ddp_tb,1) +test=$(TEST) +period_ns=1 | tee $(FOUR_STATE_BUILD)/$(TEST).log
+	@tail -1 $(FOUR_STATE_BUILD)/$(TEST).log | grep -q '^BENCH PASS' || { echo "bench-four-state: FAIL $(TEST)"; exit 1; }
+
+# Every level to GDS, then sign-off, tile first, and the own checks
+.PHONY: signoff bench-four-state
+signoff: top-gds
+	signoff run signoff/ddp_tile.toml
+	signoff run signoff/ddp.toml
+	$(MAKE) checks
