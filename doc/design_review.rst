@@ -112,7 +112,8 @@ Findings
        applied, as the latest late arrival less the earliest early arrival over
        both levels.
      - Insertion and skew on the flat timing of the routed macro at the slow
-       corner. Open, since the macro has not been routed.
+       corner (``make check-skew``): 446.1 ps and 95.7 ps on the routed
+       layouts of commit d646116.
    * - R7
      - Cell count of the top and SRAM hold. The registered feeder ports, view
        registers, divider and integrator need about 550 flops a feeder, and the
@@ -128,7 +129,10 @@ Findings
        and leaves the arbiter the first half. The top's ``clk`` logic gets three
        scan chains instead of two.
      - Cells per unit from the first synthesis of the top, and the count of
-       hold buffers in the first routed top. Open, since neither has run.
+       hold buffers in the routed top. The top came to 40,523 cells at first
+       synthesis, over the ceiling, and stays open. The routed top has 2,998
+       hold buffers (2,371 of them from the tree stage), mostly on scan shift
+       paths, and none drives an SRAM input.
    * - S1
      - Views whose coordinate falls along the row. With an unsigned origin and
        scale such a view cannot be set, and with a signed scale the edge
