@@ -89,6 +89,21 @@ Not run
 -------
 
 The top's whole ``signoff`` run (routing, DRC, LVS, power, IR drop, gate
-simulation) has not been run. The scan shift simulation of the routed
-netlists is in ``make check-scan`` and was still building its benches when
-this record was written.
+simulation) has not been run.
+
+Scan shift
+----------
+
+``make check-scan`` traced the chains of the routed netlists and shifted a
+pattern through each of them:
+
+::
+
+    scan chains: ddp chain 16: 4061 flops (450 on the falling edge), 70 inverters, 3912 cycles, inverting
+    scan chains: ddp chain 19: 500 flops (0 on the falling edge), 0 inverters, 500 cycles, not inverting
+    scan chains: 45147 scan flops in 20 chains
+    scan: PASS 20 chains, 34851 bits checked
+    check-scan: PASS tile and macro
+
+The top's ``clk`` chains hold about 4,060 flops each, over the plan's figure
+of about 3,000, since the top has four chains for its 13,000 flops.
