@@ -99,5 +99,16 @@ Each record gives the cause, the fix and the figures before and after.
      -
      - 15,924 cells
 
+   * - ``r06_tile_signoff``
+     - 26ff6e0
+     - tile
+     - sign-off
+     - +54.1 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 2,883 um2 of cells
+
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
 from the routed layouts of run ``r04_routed_macro``.

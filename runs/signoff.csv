@@ -1,0 +1,21 @@
+name,figure,value
+ddp_tile,bench_cycles,137288
+ddp_tile,bench_lanes,2
+ddp_tile,bench_reload_slice1_voxels_per_cycle,1.294
+ddp_tile,bench_reload_slice2_voxels_per_cycle,1.288
+ddp_tile,bench_reload_slice3_voxels_per_cycle,1.193
+ddp_tile,bench_stream_end_ns,137238
+ddp_tile,bench_stream_start_ns,5520
+ddp_tile,bench_voxels_per_cycle,1.99
+ddp_tile,cell_area_um2,2882.89
+ddp_tile,core_area_um2,4441.65
+ddp_tile,die_area_um2,4735.58
+ddp_tile,excepted_endpoints,0
+ddp_tile,exceptions,2
+ddp_tile,hold_slack_ns,0.01137
+ddp_tile,period_ns,1
+ddp_tile,power_mw,10.9555
+ddp_tile,setup_slack_ns,0.054131
+ddp_tile,synth_cells,15924
+ddp_tile,timed_endpoints,16446
+ddp_tile,wire_length_um,74178.4
