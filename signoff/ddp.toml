@@ -93,3 +93,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches the top's four chains after a first placement"
+
+# AHB transfer type bit that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE; the slave takes SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides an access"

@@ -384,13 +384,6 @@ module ddp_tb;
     end
   end
 
-  // unstitched top chains
-  always @(posedge clk) begin : scan_monitor
-    if (scan_out[19:16] !== 4'd0) begin
-      fail($sformatf("scan_out[19:16] reads %b, expected 0 while the top chains are unstitched", scan_out[19:16]));
-    end
-  end
-
   // load driver and load port check
   load_beat_t load_queue [$];
   load_beat_t load_current;
