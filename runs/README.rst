@@ -110,5 +110,16 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 2,883 um2 of cells
 
+   * - ``r07_top_signoff``
+     - 37a5936
+     - top
+     - sign-off
+     - +86.2 ps
+     - 0
+     - +10.8 ps
+     - 0
+     -
+     - 69,021 um2
+
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
 from the routed layouts of run ``r04_routed_macro``.
