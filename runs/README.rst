@@ -117,8 +117,8 @@ Each record gives the cause, the fix and the figures before and after.
      - +86.2 ps
      - 0
      - +10.8 ps
-     - 0
-     -
+     - 1 track
+     - 0 (router)
      - 69,021 um2
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are

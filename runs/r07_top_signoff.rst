@@ -62,6 +62,10 @@ that kept both reset synchronizers whole in synthesis. The check failed the
 same way on it, so that was not the cause, and the change was not kept. The
 cause is still open.
 
+Global routing of this build ended with one track over on one gcell edge,
+and detailed routing with 0 violations. Final timing from the flow's own
+report: setup +86.2 ps at SS, hold +10.8 ps at FF, no failing endpoint.
+
 Not finished
 ------------
 
