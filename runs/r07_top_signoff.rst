@@ -30,6 +30,10 @@ bdae6ab.
    * - power
      - error, then passed (4 of 4)
      - the same bench check stopped the workload on the final netlist
+   * - ir
+     - error, then passed (2 of 2)
+     - 1.17% static drop (limit 1.5%) at 169.2 mW, the tiles counted with
+       their own run's power and each SRAM with 1.5 mW
    * - slack
      - open (39 of 45)
      - shift mode only, on ``signoff/pending``:
@@ -69,5 +73,4 @@ report: setup +86.2 ps at SS, hold +10.8 ps at FF, no failing endpoint.
 Not finished
 ------------
 
-The run's routing and DRC checks, and the IR drop check run again with the
-fixed bench, had not ended when this record was written.
+The run's routing and DRC checks had not ended when this record was written.
