@@ -28,6 +28,10 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 export PLATFORM_DIR TECH_LEF SC_LEF
 
+# Kit cells that the RTL names, for simulations of the RTL
+RTL_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
 # Cells kept out of every netlist
 # The smallest sizes crowd the pins, DFFHQx4 has no scan twin, and the
 # negative-edge, latch and asynchronous flops have no place in this design.

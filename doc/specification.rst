@@ -479,7 +479,14 @@ latch.
   the second stage, and a scan output taken from it would break the
   synchronizer.
 - ``test_mode`` hands the reset pins to the logic in place of the outputs of
-  the reset synchronizers, so that the tester controls both resets.
+  the reset synchronizers, so that the tester controls both resets. The
+  synchronizers that carry each reset into the other domain sample the last
+  flop of the reset synchronizer, ahead of this choice, so that they take the
+  reset from a flop in every mode.
+- The choice is built from two named cells (an inverter and an AO22) in the
+  reset synchronizer. Synthesis would otherwise add a consensus term that keeps
+  the raw pin on the logic with ``test_mode`` at 0, and the crossing check
+  then finds the pin reaching ordinary flops.
 - The flops of the reset synchronizers have an asynchronous reset, and ASAP7 has
   no scan flop with one. They stay out of the chains.
 - The SRAMs are not tested by scan, and the macro has no memory self-test.

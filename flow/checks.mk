@@ -62,7 +62,7 @@ check-slvt:
 # Control outputs after reset, four-state simulation of the RTL
 XPROP_DESIGN ?= design.json
 XPROP_FILES = $(shell $(PYTHON) scripts/design_files.py $(XPROP_DESIGN) files) \
-	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(RTL_CELL_MODELS) \
 	tb/models/fakeram_256x128.sv tests/reset_x_tb.sv
 XPROP_SEED ?= 1
 

@@ -24,7 +24,7 @@ FOUR_STATE_BUILD := $(BUILD)/four_state
 bench-four-state:
 	@mkdir -p $(FOUR_STATE_BUILD)
 	printf '%s\n' +incdir+rtl $(shell $(PYTHON) scripts/design_files.py design.json files) \
-		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(RTL_CELL_MODELS) \
 		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
 		> $(FOUR_STATE_BUILD)/files.f
 	$(call run_simulation,$(FOUR_STATE_BUILD)/files.f,ddp_tb,1) +test=$(TEST) +period_ns=1 | tee $(FOUR_STATE_BUILD)/$(TEST).log

@@ -14,6 +14,8 @@ module ddp_reset_control (
   output logic [7:0] feeder_reset_n
 );
 
+  logic       core_released_n;
+  logic       fabric_released_n;
   logic       pipeline_root_n;
   logic [1:0] pipeline_branch_n;
 
@@ -22,28 +24,31 @@ module ddp_reset_control (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_n),
+    .released_n  (core_released_n)
   );
 
   ddp_reset_sync u_fabric_reset_sync (
     .clk         (fclk),
     .reset_in_n  (frst_n),
     .test_mode   (test_mode),
-    .reset_out_n (fabric_reset_n)
+    .reset_out_n (fabric_reset_n),
+    .released_n  (fabric_released_n)
   );
 
-  // carry each reset into the other domain
+  // Carry each reset into the other domain from the synchronizer's last
+  // flop, so that the crossing starts on a flop in test mode too.
   ddp_sync u_core_to_fclk (
     .clk      (fclk),
     .rst_n    (1'b1),
-    .async_in (core_reset_n),
+    .async_in (core_released_n),
     .sync_out (core_reset_fclk_n)
   );
 
   ddp_sync u_fabric_to_clk (
     .clk      (clk),
     .rst_n    (1'b1),
-    .async_in (fabric_reset_n),
+    .async_in (fabric_released_n),
     .sync_out (fabric_reset_clk_n)
   );
 

@@ -4,7 +4,8 @@ module ddp_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic released_n
 );
 
   logic stage1;
@@ -21,7 +22,25 @@ module ddp_reset_sync (
     end
   end
 
+  // Carry the synchronized reset to other domains without the bypass
+  assign released_n = stage2;
+
   // Hand the raw reset pin to the logic in test mode, so that scan controls it.
-  assign reset_out_n = test_mode ? reset_in_n : stage2;
+  // The choice is built from named cells because synthesis otherwise adds a
+  // consensus term that keeps the raw pin on the logic when test_mode is low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (reset_out_n)
+  );
 
 endmodule
