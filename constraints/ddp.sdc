@@ -106,25 +106,28 @@ if {!$shift} {
   set_output_delay {*}$at_fclk -max 600 $fabric_scan_out
   set_output_delay {*}$at_fclk -min 0 $fabric_scan_out
 
-  # Bound the asynchronous resets
-  # Both resets assert at their synchronizers at any time, so only the
-  # delay to the synchronizers is bounded, at one core period, and their
-  # hold and removal checks have no meaning.
-  set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n frst_n}]
-  set_false_path -hold -from [get_ports {rst_n frst_n}]
 } else {
   # Budget every core-side port at 3 ns in shift
-  set_input_delay {*}$at_clk -max 3000 [concat $stream_in $core_scan_in [get_ports rst_n]]
-  set_input_delay {*}$at_clk -min 0 [concat $stream_in $core_scan_in [get_ports rst_n]]
+  set_input_delay {*}$at_clk -max 3000 [concat $stream_in $core_scan_in]
+  set_input_delay {*}$at_clk -min 0 [concat $stream_in $core_scan_in]
   set_output_delay {*}$at_clk -max 3000 [concat $stream_out $core_scan_out]
   set_output_delay {*}$at_clk -min 0 [concat $stream_out $core_scan_out]
 
   # Budget every fabric-side port at 3 ns in shift
-  set_input_delay {*}$at_fclk -max 3000 [concat $load_in $ahb_in $fabric_scan_in [get_ports frst_n]]
-  set_input_delay {*}$at_fclk -min 0 [concat $load_in $ahb_in $fabric_scan_in [get_ports frst_n]]
+  set_input_delay {*}$at_fclk -max 3000 [concat $load_in $ahb_in $fabric_scan_in]
+  set_input_delay {*}$at_fclk -min 0 [concat $load_in $ahb_in $fabric_scan_in]
   set_output_delay {*}$at_fclk -max 3000 [concat $load_out $ahb_out $fabric_scan_out]
   set_output_delay {*}$at_fclk -min 0 [concat $load_out $ahb_out $fabric_scan_out]
 }
+
+# Bound the asynchronous resets
+# Both resets assert at their synchronizers at any time, so only the delay to
+# the synchronizers is bounded, at one core period, and their hold and removal
+# checks have no meaning. Shift takes them alike, because scan_en keeps the
+# bypassed resets off every scan flop there and they reach only the
+# synchronizers.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n frst_n}]
+set_false_path -hold -from [get_ports {rst_n frst_n}]
 
 # Bound the crossings between clk and fclk
 # The clocks are asynchronous. Every crossing goes through a synchronizer or
