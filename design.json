@@ -5,6 +5,7 @@
     "rtl/ddp_clock_gate.sv",
     "rtl/ddp_sync.sv",
     "rtl/ddp_reset_sync.sv",
+    "rtl/ddp_reset_seen.sv",
     "rtl/ddp_fifo.sv",
     "rtl/ddp_tile_accumulator.sv",
     "rtl/ddp_tile_east_output.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/ddp_pkg.sv",
     "rtl/ddp_clock_gate.sv",
+    "rtl/ddp_reset_seen.sv",
     "rtl/ddp_fifo.sv",
     "rtl/ddp_tile_accumulator.sv",
     "rtl/ddp_tile_east_output.sv",

@@ -290,19 +290,13 @@ module ddp_feeder
   );
 
   // judge the checks only after a reset
-  // The reset pipeline starts unknown in simulation, so the checks wait until
-  // rst_n has loaded the mark. A random start passes for a reset only if this
-  // register happens to hold the mark, one chance in 65,536. It feeds only
-  // the checks.
-  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+  logic reset_seen;
 
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_mark <= RESET_MARK;
-    end
-  end
+  ddp_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
 
   // check the uncontended read latency
   // A read is uncontended when its own queue is empty, no load is running and
@@ -334,7 +328,7 @@ module ddp_feeder
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && reset_mark == RESET_MARK) begin
+      if (reset_seen) begin
         assert (!pending[FEEDER_LATENCY-1] || reply_valid[i]);
       end
     end
@@ -343,7 +337,7 @@ module ddp_feeder
   // check that every beat finds the feeder ready, a cycle after the last
   // A beat that arrives during an abort is dropped with the load.
   always_ff @(posedge clk) begin
-    if (rst_n && reset_mark == RESET_MARK) begin
+    if (reset_seen) begin
       assert (!(beat_valid_q && !beat_ready && !load_abort_q));
       assert (!(beat_valid && beat_valid_q));
     end
@@ -351,7 +345,7 @@ module ddp_feeder
 
   // check that loads never write a ready table, and the port copies
   always_ff @(posedge clk) begin
-    if (rst_n && reset_mark == RESET_MARK) begin
+    if (reset_seen) begin
       assert (!(write_valid && table_ready));
       assert (write_port == {2{write_valid}});
     end

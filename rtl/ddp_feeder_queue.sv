@@ -199,23 +199,17 @@ module ddp_feeder_queue
   assign pop_age = stamp + 4'd1 - pop_stamp;
 
   // judge the checks only after a reset
-  // The reset pipeline starts unknown in simulation, so the checks wait until
-  // rst_n has loaded the mark. A random start passes for a reset only if this
-  // register happens to hold the mark, one chance in 65,536. It feeds only
-  // the checks.
-  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+  logic reset_seen;
 
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_mark <= RESET_MARK;
-    end
-  end
+  ddp_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
 
   // check the credit limit and the head copy
   always_ff @(posedge clk) begin
-    if (rst_n && reset_mark == RESET_MARK) begin
+    if (reset_seen) begin
       assert (!(hold && request_valid));
       assert (empty || head_q == oldest[10:0]);
     end

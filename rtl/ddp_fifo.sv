@@ -69,21 +69,17 @@ module ddp_fifo #(
   assign full = (count == ($clog2(DEPTH+1))'(DEPTH));
 
   // judge the checks only after a reset
-  // A reset that arrives through a pipeline starts unknown in simulation, so
-  // the checks wait until rst_n has loaded the mark. It feeds only the checks.
-  localparam logic [15:0] RESET_MARK = 16'hC3A5;
+  logic reset_seen;
 
-  logic [15:0] reset_mark;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_mark <= RESET_MARK;
-    end
-  end
+  ddp_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
 
   // catch overflow and underflow
   always_ff @(posedge clk) begin
-    if (rst_n && reset_mark == RESET_MARK) begin
+    if (reset_seen) begin
       assert (!(push && full && !pop));
       assert (!(pop && empty));
     end
