@@ -101,12 +101,13 @@ $(eval $(call top_stage,final,$(TOP_BUILD)/route.odb,$(TOP_BACK_ENV),$(TOP_BACK_
 TOP_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 $(TOP_BUILD)/stamps/gds.sha: $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) FORCE
-	@$(HASH) $@ $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/ddp/gds.py Makefile flow/ddp.mk
+	@$(HASH) $@ $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/common/gds.py Makefile flow/ddp.mk
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha
 	@echo "GDS of ddp, log in $(TOP_BUILD)/logs/gds.log"
-	TILE_LEF=$(TOP_TILE_LEF) KIT_GDS="$(TOP_KIT_GDS)" TILE_GDS=$(TOP_TILE_GDS) \
-		klayout -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_file=$@.tmp -r flow/ddp/gds.py \
+	GDS_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)" GDS_FILES="$(TOP_KIT_GDS) $(TOP_TILE_GDS)" \
+	GDS_VIAS="V1 V2 V3 V4 V5 V6" GDS_EMPTY_CELLS=fakeram_256x128 \
+		klayout -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_file=$@.tmp -r flow/common/gds.py \
 		> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 	@grep '^gds:' $(TOP_BUILD)/logs/gds.log

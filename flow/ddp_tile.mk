@@ -76,12 +76,12 @@ $(eval $(call tile_stage,final,$(TILE_BUILD)/route.odb,setup.tcl checks.tcl scan
 TILE_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
 $(TILE_BUILD)/stamps/gds.sha: $(TILE_BUILD)/final.odb FORCE
-	@$(HASH) $@ $(TILE_BUILD)/final.def flow/ddp_tile/gds.py Makefile flow/ddp_tile.mk
+	@$(HASH) $@ $(TILE_BUILD)/final.def flow/common/gds.py Makefile flow/ddp_tile.mk
 
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds.sha
 	@echo "GDS of ddp_tile, log in $(TILE_BUILD)/logs/gds.log"
-	GDS_FILES="$(TILE_KIT_GDS)" klayout -zz -rd def_file=$(TILE_BUILD)/final.def -rd gds_file=$@.tmp \
-		-r flow/ddp_tile/gds.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+	GDS_FILES="$(TILE_KIT_GDS)" GDS_VIAS="V1 V2 V3 V4" klayout -zz -rd def_file=$(TILE_BUILD)/final.def -rd gds_file=$@.tmp \
+		-r flow/common/gds.py > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 	@grep '^gds:' $(TILE_BUILD)/logs/gds.log
 
