@@ -98,7 +98,6 @@ Each record gives the cause, the fix and the figures before and after.
      -
      -
      - 15,924 cells
-
    * - ``r06_tile_signoff``
      - 26ff6e0
      - tile
@@ -109,7 +108,6 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 2,883 um2 of cells
-
    * - ``r07_top_signoff``
      - 37a5936
      - top
@@ -120,6 +118,26 @@ Each record gives the cause, the fix and the figures before and after.
      - 1 track
      - 0 (router)
      - 69,021 um2
+   * - ``r08_top_signoff``
+     - 1f60e53
+     - tile
+     - sign-off
+     - +54.1 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 2,883 um2 of cells
+   * - ``r08_top_signoff``
+     - 1f60e53
+     - top
+     - sign-off
+     - +73.3 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 8,131 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
-from the routed layouts of run ``r04_routed_macro``.
+from the routed layouts of run ``r08_top_signoff``.
