@@ -6,8 +6,8 @@ finding was worked out as a concrete case that fails on the plan as it then
 stood, and the plan and the specification were changed to remove it. Findings
 R1 to R7 come from that review. Findings S1 to S4 come from a second review,
 made by reading the specification. Findings L1 to L3 came later, from the first
-placed top level and from the tile's own checks, and changed the plan in the
-same way.
+placed top level and from the tile's own checks, and L4 from the top's first
+sign-off run. They changed the plan in the same way.
 
 A finding is high when it gives wrong voxels, loses data or stops the stream in
 normal use, and medium when it misses a limit or corrupts data only after a
@@ -220,6 +220,19 @@ Findings
        interface states that the view's results and end are then undefined
        and that the core must be reset and loaded again.
      - ``+test=edges`` (ROW_ERROR on early and missing markers)
+   * - L4
+     - Test bypass of a reset synchronizer as plain RTL. Synthesis mapped the
+       choice of ``frst_n`` and the synchronizer with its loads into an OA222
+       whose consensus term keeps ``frst_n`` on the AHB slave and load
+       ingress flops with ``test_mode`` at 0. The raw reset then reaches
+       ordinary flops in functional mode as far as any structural check can
+       see, and the crossing check fails.
+     - Medium
+     - The choice is built from a named inverter and AO22 in the reset
+       synchronizer, and the synchronizers into the other domain sample the
+       synchronizer's last flop ahead of the choice.
+     - ``signoff`` crossings on the routed top (the raw resets reach only
+       their own synchronizer flops)
 
 Points the requirements left open
 ---------------------------------
