@@ -80,6 +80,18 @@ The tile gave SIGNOFF PASS (27 checks passed) with the same figures as
 The only failure was the missing row of the top in ``runs/signoff.csv``, so
 the run was repeated with ``--record`` on commit f75d275, which changes only
 the GDS merge script (the rebuilt GDS of both levels were byte-identical).
+That run wrote the row and passed 28 checks with the same figures, but failed
+levels:
+
+::
+
+    FAIL  levels       0 of 1 items passed
+            fail ddp_tile: build/signoff/ddp_tile/report.json says PASS, but changed since: rtl/ddp_reset_sync.sv, ...
+
+The tile's passing run of this session had been written to another output
+folder, and the check read an older report. The tile was run again into its
+default folder on b75db68 and gave SIGNOFF PASS (record 22 of 22), and a
+whole run of the top followed on the same commit.
 
 .. list-table::
    :header-rows: 1
