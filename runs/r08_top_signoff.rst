@@ -3,7 +3,8 @@ Top sign-off after the reset fixes
 
 Run ``r07_top_signoff`` left two checks of the top open, both on the reset
 pins. This run took both levels to GDS again from commit 1f60e53 (``make
-top-gds``, four threads, about 3.5 minutes) and ran ``signoff`` on each.
+top-gds``, four threads, about 3.5 minutes) and ran ``signoff`` on each. Both
+levels give SIGNOFF PASS on commit b75db68.
 
 Crossing check
 --------------
@@ -90,8 +91,15 @@ levels:
 
 The tile's passing run of this session had been written to another output
 folder, and the check read an older report. The tile was run again into its
-default folder on b75db68 and gave SIGNOFF PASS (record 22 of 22), and a
-whole run of the top followed on the same commit.
+default folder on b75db68 and gave SIGNOFF PASS (record 22 of 22). The
+whole run of the top that followed on the same commit passed every check:
+
+::
+
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       24 of 24 items passed
+    SIGNOFF PASS ddp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
