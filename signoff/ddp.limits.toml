@@ -1,7 +1,7 @@
 # Chambal-DDP macro, top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                       # ceiling, twice the top's own estimate of 16,000 cells
+cells = 82000                       # ceiling, twice the top's planned size of 41,000 cells (eight feeders and the shared units)
 
 [limits]
 ir_drop_pct = 1.5                   # the top's share of 2% per rail; the tile holds 0.5
@@ -71,3 +71,8 @@ macro_mw = { fakeram_256x128 = 1.5 }
 figure = "voxel_rate_margin"
 value = "bench_voxels_per_cycle - (0.7 * bench_lanes + 0.2)"
 min = 0.0
+
+# Outline fixed at RTL freeze: 684.72 x 177.12 um, the tiles at about 58% at their first placement
+[[goal]]
+figure = "die_area_um2"
+max = 121278

@@ -99,9 +99,3 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE; the slave takes SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides an access"
-
-# Outline frozen with the RTL: 684.72 x 177.12 um, the tiles at about 58% at
-# their first placement
-[[goal]]
-figure = "die_area_um2"
-max = 121278

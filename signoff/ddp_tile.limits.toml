@@ -1,7 +1,7 @@
 # Chambal-DDP tile partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 48000                       # ceiling, twice the tile's estimate of 24,000 cells
+cells = 32000                       # ceiling, twice the tile's planned size of 16,000 cells with two lanes
 
 [limits]
 ir_drop_pct = 0.5                   # the tile's share of 2% per rail; the top holds 1.5
@@ -23,3 +23,8 @@ uncertainty_ns = [0.010, 0.030]
 
 [routing]
 top_layer = "M5"                    # tiles route on M1 to M5
+
+# Outline fixed at RTL freeze: 75.6 x 62.64 um, about 58% at the first placement
+[[goal]]
+figure = "die_area_um2"
+max = 4736
