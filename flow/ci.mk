@@ -7,7 +7,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/
 
 # Hold the placed tile to its floorplan and scan targets
 check-floorplan-tile: $(TILE_BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py ddp_tile $(TILE_BUILD)/place.def $(KIT_LEFS)
+	$(PYTHON) scripts/check_floorplan.py ddp_tile $(TILE_BUILD)/place.def $(KIT_LEFS) --start $(TILE_BUILD)/pdn.def
 
 # Hold the top's floorplan to its pin and macro targets
 check-floorplan-top: $(TOP_BUILD)/floorplan.odb

@@ -12,6 +12,7 @@ import sys
 TARGETS = {
     "ddp_tile": {
         "utilization": (0.55, 0.68),
+        "start_utilization": (0.58, 0.01, "tile-start-utilization"),
         "pins": [
             ("west_*", "W", "M4"),
             ("east_*", "E", "M4"),
@@ -199,6 +200,62 @@ def check_utilization(targets, components, sizes, units, die, boxes):
     return 0
 
 
+def read_pending(path):
+    """Keys of the pending list, with their reasons."""
+    rows = {}
+    for line in open(path):
+        if line.strip() and not line.lstrip().startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def check_start(targets, start_def, sizes, pending):
+    """Standard-cell area of the netlist that enters placement over the core."""
+    if "start_utilization" not in targets:
+        return 0
+    goal, tolerance, key = targets["start_utilization"]
+    if start_def is None:
+        return fail("no netlist entering placement given (--start)")
+    text = open(start_def).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        return fail(f"no rows in {start_def}")
+    left = min(int(x) for _, x, _, _, _, _, _ in rows)
+    bottom = min(int(y) for _, _, y, _, _, _, _ in rows)
+    right = max(int(x) + int(count) * int(step) for _, x, _, count, _, step, _ in rows)
+    heights = sorted({int(y) for _, _, y, _, _, _, _ in rows})
+    if len(heights) < 2:
+        return fail(f"cannot find the row height in {start_def}")
+    top = heights[-1] + heights[1] - heights[0]
+    core = (right - left) * (top - bottom) / units / units
+    _, _, components, _, _ = read_def(start_def)
+    area = 0.0
+    cells = 0
+    flops = 0
+    for master, _, _, _ in components.values():
+        if FILLER.match(master) or master in targets["macros"]:
+            continue
+        if master not in sizes:
+            return fail(f"no LEF size for {master}")
+        area += sizes[master][0] * sizes[master][1]
+        cells += 1
+        flops += master.startswith("SDF")
+    utilization = area / core
+    print(f"start utilization: {utilization:.4f} ({area:.1f} um2 of {cells} cells, {flops} scan flops, "
+          f"over a core of {core:.1f} um2; target {goal} +- {tolerance})")
+    missed = abs(utilization - goal) > tolerance + 1e-9
+    if key in pending:
+        if missed:
+            print(f"MISS start utilization {utilization:.4f}, listed in the pending list as {key}")
+            return 0
+        return fail(f"start utilization {utilization:.4f} is met, so the pending row {key} must go")
+    if missed:
+        return fail(f"start utilization {utilization:.4f} is more than {tolerance} from {goal}")
+    return 0
+
+
 def check_outline(targets, die, units, boxes, components):
     errors = 0
     width = (die[2] - die[0]) / units
@@ -300,6 +357,8 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--start", help="DEF of the netlist that enters placement")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list of misses")
     args = parser.parse_args()
     targets = TARGETS[args.level]
     print(f"check_floorplan: {args.level} from {args.def_file}")
@@ -309,6 +368,7 @@ def main():
     macro_errors, boxes = check_macros(targets, components, sizes, units, die)
     errors += macro_errors
     errors += check_utilization(targets, components, sizes, units, die, boxes)
+    errors += check_start(targets, args.start, sizes, read_pending(args.pending))
     errors += check_outline(targets, die, units, boxes, components)
     errors += check_chains(targets, components, pins, nets)
     errors += check_layers(targets)
