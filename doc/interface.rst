@@ -88,10 +88,36 @@ Macro ports
      - north
      - AHB-Lite slave outputs
 
-In scan shift (``scan_en`` = 1, ``test_mode`` = 1) chain 2k+i is chain i of
-tile k, chains 16 to 18 are the top's ``clk`` chains and chain 19 is its
-``fclk`` chain. In the RTL the chains are not yet stitched and the top's
-``scan_out[19:16]`` are 0.
+In scan shift (``scan_en`` = 1, ``test_mode`` = 1) the macro has 20 chains.
+Chain 2k+i enters a segment of feeder k's flops and then chain i of tile k,
+chains 16 to 18 hold the top's other ``clk`` flops, and chain 19 holds its
+``fclk`` flops. The layout flow sizes the segments so that the 19 ``clk``
+chains come out about equal. The lengths of the routed netlists are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Shift cycles
+   * - 2k and 2k+1, for k = 0 to 7
+     - ``clk``
+     - 321 of feeder k, then 2,029 of tile k (2,350)
+     - 2,350
+   * - 16 to 18
+     - ``clk``
+     - 2,348, 2,348 and 2,349
+     - 2,154, 2,209 and 2,193
+   * - 19
+     - ``fclk``
+     - 498
+     - 498
+
+A chain passes a bit through a falling-edge flop that feeds a rising-edge flop
+in half a cycle, so the chains that hold the falling-edge SRAM input registers
+shift in fewer cycles than they hold flops. In the RTL the chains are not
+stitched and the top's ``scan_out[19:16]`` are 0.
 
 Voxel stream
 ------------

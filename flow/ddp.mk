@@ -90,7 +90,12 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth/synth.v))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/scan.odb))
-$(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb))
+
+# The tile's netlist sizes the feeder segments of the scan chains.
+TOP_TILE_NETLIST ?= $(TILE_BUILD)/$(ABSTRACT_SOURCE).v
+$(TOP_TILE_NETLIST): $(TILE_BUILD)/$(ABSTRACT_SOURCE).odb ;
+
+$(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb,TILE_NETLIST=$(TOP_TILE_NETLIST),$(TOP_TILE_NETLIST)))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))

@@ -151,9 +151,100 @@ dict for {clock numbers} $chains {
   dict set scan_flops $clock $flops
 }
 
-# Stitch the top's chains by location
-# The clk flops are split west to east into three chains of equal length.
 set chain_report {}
+
+# Size the feeder segments
+# Each tile chain enters its tile through a segment of its feeder's flops, so
+# that the 16 tile chains and the top's three clk chains come out about equal.
+set tile_flops 0
+set netlist [open [setting TILE_NETLIST]]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*SDF[HL]x\d} $line]} {
+    incr tile_flops
+  }
+}
+close $netlist
+if {$tile_flops == 0} {
+  error "place: no scan flops in [setting TILE_NETLIST]"
+}
+set tile_chain [expr {$tile_flops / 2.0}]
+set top_flops [llength [dict get $scan_flops clk]]
+set chain_mean [expr {(16 * $tile_chain + $top_flops) / 19.0}]
+set segment [expr {int(round($chain_mean - $tile_chain))}]
+puts [format "place: %d top clk flops, tile chains of %.1f, %d flops a segment" $top_flops $tile_chain $segment]
+
+# Take each segment from the feeder flops nearest its tile pin
+# The pin of the segment's tile chain is reached from the segment's last flop,
+# in place of the scan input port.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set segmented {}
+for {set column 0} {$column < 8} {incr column} {
+  set tile [$block findInst "column\[$column\].u_tile"]
+  if {$tile eq "NULL"} {
+    error "place: no tile in column $column"
+  }
+  set feeder {}
+  foreach inst [dict get $scan_flops clk] {
+    if {[string first "column\[$column\].u_feeder." [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend feeder $inst
+    }
+  }
+  for {set side 0} {$side < 2} {incr side} {
+    set chain [expr {2 * $column + $side}]
+    set pin [$tile findITerm "scan_in\[$side\]"]
+    lassign [pin_centre $pin] pin_x pin_y
+    set keyed {}
+    foreach inst $feeder {
+      lassign [$inst getLocation] x y
+      lappend keyed [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    set nearest [lmap entry [lrange [lsort -integer -index 0 $keyed] 0 [expr {$segment - 1}]] {lindex $entry 1}]
+    if {[llength $nearest] != $segment} {
+      error "place: feeder $column has [llength $feeder] clk scan flops, too few for a segment of $segment"
+    }
+    foreach inst $nearest {
+      dict set segmented $inst $chain
+    }
+    set remaining {}
+    foreach inst $feeder {
+      if {![dict exists $segmented $inst]} {
+        lappend remaining $inst
+      }
+    }
+    set feeder $remaining
+
+    # Hang the segment between the scan input and the tile pin
+    set members [port_clock_ends [loop_order $nearest 5.0]]
+    set old [$pin getNet]
+    $pin disconnect
+    remove_dead_ties $old
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        error "place: [$inst getName]/SI is already on a chain"
+      }
+      $si connect $previous
+      set previous [pin_net [$inst findITerm QN] "scan_${chain}_[$inst getId]"]
+    }
+    $pin connect $previous
+    lappend chain_report [format "chain %2d  clk   %5d flops of feeder %d, then tile %d chain %d" $chain [llength $members] $column $column $side]
+  }
+}
+
+# Stitch the top's own chains by location
+# The remaining clk flops are split west to east into three chains of equal
+# length.
+set remaining {}
+foreach inst [dict get $scan_flops clk] {
+  if {![dict exists $segmented $inst]} {
+    lappend remaining $inst
+  }
+}
+dict set scan_flops clk $remaining
 dict for {clock numbers} $chains {
   set ordered [lsort -command compare_x [dict get $scan_flops $clock]]
   set count [llength $ordered]
