@@ -58,3 +58,5 @@ include flow/ddp_tile.mk
 -include flow/ddp.mk
 include flow/ci.mk
 include flow/checks.mk
+-include flow/models.mk
+-include flow/handoff.mk

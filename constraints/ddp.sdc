@@ -51,7 +51,11 @@ set_case_analysis $shift [get_ports scan_en]
 set_case_analysis $shift [get_ports test_mode]
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The Liberty models are written without drivers, because the clock port's
+# driver would otherwise be counted into every arc of the model.
+if {![info exists ::env(DDP_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Find the mean clock arrival at the registers
