@@ -5,52 +5,259 @@ Chambal-DDP is hardened once and placed sixteen times in a row, west to east,
 so that a voxel that crosses the array collects 128 views. Each macro has its
 own register port and load port on the north edge. The voxel stream passes from
 macro to macro through abutted pins, and clocks, resets, scan and supplies come
-from the chip. The outline and the layer use are derived in the Chambal-DDP
-specification, section Floorplan.
+from the chip. The outline (684.72 x 177.12 um) and the layer use are derived
+in the Chambal-DDP specification, section Floorplan.
 
 Abutment
 --------
 
 Place the macros edge to edge, all in R0, with no routing between them. The
-stream pins (``west_*`` and ``east_*``) are on M4 at the same offsets on both
-edges, so every east pin of a macro lands on the matching west pin of its
-eastern neighbour. Both ends of the stream are registered next to the pins,
-behind one buffer each.
+stream has 67 pins on each of the west and east edges, all on M4, 0.024 um wide
+and 0.3 um deep. Every ``east_*`` pin has exactly the layer, offset and width
+of its ``west_*`` twin, so the east pins of a macro land on the west pins of its
+eastern neighbour, and each output meets an input. Both ends of the stream are
+registered next to the pins, behind one buffer each.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Layer
-     - Budget
-   * - Voxel stream in and out
-     - west, east
-     - M4
-     - 350 ps input and output delay
-   * - Detector load
-     - north
-     - M5
-     - 550 ps input and output delay
-   * - AHB-Lite register port
-     - north
-     - M5
-     - 1.0 ns input and output delay
-   * - Clocks, resets and scan
-     - south
-     - M5
-     - 3.0 ns in scan shift
+   * - West pin
+     - East pin
+     - Offset from the south edge
+   * - ``west_credit`` (out)
+     - ``east_credit`` (in)
+     - 16.668 um
+   * - ``west_data[63:0]`` (in)
+     - ``east_data[63:0]`` (out)
+     - 17.244 um for bit 0 to 53.532 um for bit 63, 0.576 um apart
+   * - ``west_row`` (in)
+     - ``east_row`` (out)
+     - 54.108 um
+   * - ``west_valid`` (in)
+     - ``east_valid`` (out)
+     - 54.684 um
 
-In scan shift every port is budgeted at 3.0 ns. The budgets count from the mean
-clock arrival at the registers of the macro. Between two abutted macros the hold
-margin depends mainly on the skew between their ``clk`` pins, so time these
-crossings flat at the chip with the Liberty models at the fast corner.
+Offsets are pin centres, from the hand-off LEF of the layout signed off at
+commit b75db68.
+The pin order file gives every signal pin of the macro in the same form.
+
+``make check-pins`` reads the pins from the hand-off LEF and from the routed
+top's DEF (``build/ddp/final.def``). It fails where a west pin has no east twin
+on the same layer, at the same offset and with the same width, where two twins
+do not pair an output with an input, where the LEF lacks the M7 supply straps or
+an obstruction on M1 to M7, and where the LEF and the DEF disagree on any pin.
+On the layout signed off at commit b75db68 it ends with:
+
+::
+
+    check-pins: PASS 67 west and east pairs abut in the LEF and the DEF, which agree on all 338 pins
+
+The stream is credited (Chambal-DDP interface, section Voxel stream). The west
+buffer of each tile holds WEST_DEPTH = 8 beats and grants them as credits after
+reset, one pulse on ``west_credit`` a cycle, starting GRANT_DELAY = 16 cycles
+after the tile's own reset ends. At the pins the first pulse appears on the 23rd
+``clk`` edge after ``rst_n`` rises. The east side starts with no credit. The
+credit loop between two neighbours takes six cycles, which the eight entries
+cover, so abutted macros pass a beat in every cycle.
+
+The releases of ``rst_n`` at the pins of two neighbours must lie within 12
+``clk`` cycles of each other. The grant delay is sized for that difference, so
+the neighbour's credit counter is out of reset before the first pulse arrives
+and no credit is lost.
 
 The first macro of an array takes its west stream from the chip's voxel source,
-and the last one drives the chip's sink. Both follow the credit protocol of the
-Chambal-DDP interface, section Voxel stream. The source starts with no credit
-and sends only against pulses on ``west_credit``, and the sink returns one pulse
-on ``east_credit`` for each beat that it takes.
+and the last one drives the chip's sink. Both follow the same credit protocol.
+The source starts with no credit and sends only against pulses on
+``west_credit``, and the sink returns one pulse on ``east_credit`` for each beat
+that it takes.
+
+Port budgets
+------------
+
+The budgets are the chip's share of each path at a port, given as input and
+output delay, with a minimum of 0 for hold. They count from the mean clock
+arrival at the top level's own registers. In the hand-off SDC that point is the
+clock pin of the register nearest the mean (``-reference_pin``), so read the
+SDC with the hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Clock
+     - Functional
+     - Scan shift
+   * - Voxel stream, ``west_*`` and ``east_*``
+     - west, east
+     - M4
+     - ``clk``
+     - 350 ps
+     - 3.0 ns
+   * - Detector load, ``load_*``
+     - north
+     - M5
+     - ``fclk``
+     - 550 ps
+     - 3.0 ns
+   * - AHB-Lite register port, ``ahb_*``
+     - north
+     - M5
+     - ``fclk``
+     - 1.0 ns
+     - 3.0 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - south
+     - M5
+     - ``clk``
+     - 300 ps
+     - 3.0 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - south
+     - M5
+     - ``fclk``
+     - 600 ps
+     - 3.0 ns
+   * - ``rst_n``, ``frst_n``
+     - south
+     - M5
+     - none
+     - 1.0 ns to the synchronizers
+     - 1.0 ns to the synchronizers
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - none
+     - held at 0
+     - held at 1
+
+The resets are asynchronous, so only their delay to the reset synchronizers is
+bounded and they have no hold or removal check. Between two abutted macros the
+stream's hold margin depends mainly on the skew between their ``clk`` pins, so
+time these crossings flat at the chip with the Liberty models at the fast
+corner.
+
+Timing models
+-------------
+
+The models ``ddp_SS``, ``ddp_TT`` and ``ddp_FF`` are written from the routed
+macro, timed flat from the top's and the tile's final netlists and
+parasitics, one corner a session, from the SDC without driving cells. They
+cover the functional mode (``clk`` and ``fclk``) only. Shift mode is not
+modelled, so hold ``scan_en`` and ``test_mode`` at 0 wherever you time with
+the models.
+
+Every arc counts from the clock edge at the macro's ``clk`` or ``fclk`` pin,
+and the clock insertion inside the macro is part of the arc. The port budgets
+of the macro's SDC count from the mean clock arrival at its registers instead,
+so a 350 ps input budget ends 350 ps after the mean arrival when measured at
+the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival, ``clk``
+     - Mean arrival, ``fclk``
+   * - SS
+     - 326.5 ps
+     - 124.5 ps
+   * - TT
+     - 248.1 ps
+     - 95.2 ps
+   * - FF
+     - 203.5 ps
+     - 78.8 ps
+
+The setup and hold arcs already carry the 5% on-chip-variation derates and the
+SRAMs' 10%. The clock-to-output arcs are written without derates. Apply your
+5% cell derates to the macro instances as to any other cell, and give them no
+``-cell_check`` derate. Without that derate the clock-to-output arcs read up
+to 30 ps early at SS.
+
+Time the macros with a propagated clock. With an ideal clock the timer takes
+each model's own insertion off its arcs, the latest off the launch and the
+earliest off the capture, which hides the spread of the macro's clock tree.
+On the stream at SS that adds about 44 ps of setup slack that is not there.
+
+The models give ``rst_n`` a setup arc against ``clk`` and ``frst_n`` one
+against ``fclk``, and both arcs include the clock insertion. Time the resets
+as inputs of those clocks. A Liberty arc cannot carry the SDC's
+``set_max_delay -ignore_clock_latency`` on the resets, and under that bound
+the models read about 300 ps (``rst_n``) and 130 ps (``frst_n``) later than
+the flat macro at SS.
+
+No port arc starts or ends at an SRAM, so no port figure rests on the SRAM's
+single timing view.
+
+``make check-models`` times each model in a wrapper and the flat macro with
+the same constraints: no driving cell, 4 fF loads, the same clock margins and
+each derate applied once, with both resets timed as inputs of their clocks.
+It fails on any arc that differs by more than 5 ps or exists on one side only.
+Each input gives a setup and a hold arc and each output a minimum and a
+maximum clock-to-output arc, for each edge. ``ahb_htrans[0]``, which the slave
+does not read, and the clock and test pins have no arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arcs compared
+     - Worst arc
+     - Flat macro
+     - Model
+     - Difference
+   * - SS
+     - 1,318
+     - ``scan_out[19]`` fall, latest clock-to-output
+     - 442.74 ps
+     - 443.38 ps
+     - +0.64 ps
+   * - TT
+     - 1,318
+     - ``ahb_hrdata[27]`` fall, latest clock-to-output
+     - 219.66 ps
+     - 219.98 ps
+     - +0.32 ps
+   * - FF
+     - 1,318
+     - ``scan_out[19]`` fall, latest clock-to-output
+     - 237.10 ps
+     - 237.48 ps
+     - +0.38 ps
+
+``make abutment`` times two macros abutted west to east from the hand-off
+models alone, with both ``clk`` pins on one clock, propagated: setup at SS and
+hold at FF on every link between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Links
+     - Worst slack
+     - Link
+   * - Setup at SS, eastward
+     - 66
+     - +512.2 ps
+     - ``east_data[30]`` to ``west_data[30]``
+   * - Setup at SS, westward
+     - 1
+     - +532.5 ps
+     - ``west_credit`` to ``east_credit``
+   * - Hold at FF, eastward
+     - 66
+     - +93.7 ps
+     - ``east_data[44]`` to ``west_data[44]``
+   * - Hold at FF, westward
+     - 1
+     - +106.2 ps
+     - ``west_credit`` to ``east_credit``
+
+The two 350 ps budgets of a link therefore close at the boundary, with the
+chip's own skew between neighbouring ``clk`` pins still to come out of these
+margins.
 
 Clocks
 ------
@@ -58,21 +265,55 @@ Clocks
 ``clk`` and ``fclk`` enter on the south edge, ``clk`` at its centre. Inside the
 macro ``clk`` reaches every flop and SRAM clock pin within the specification's
 limits of 590 ps insertion and 100 ps skew at the slow corner, OCV included
-(Chambal-DDP specification, section Clock distribution). Balance the chip's tree
-to the ``clk`` pins of the sixteen macros against the insertion that each
-corner's Liberty model gives. ``fclk`` reaches only the north band of the macro
-and is asynchronous to ``clk``, so it needs no balancing against it.
+(Chambal-DDP specification, section Clock distribution). ``fclk`` reaches only
+the north band of the macro and is asynchronous to ``clk``, so it needs no
+balancing against it.
+
+The figures below were measured flat over both levels on the layout signed off
+at commit b75db68, with the extracted parasitics of both levels and 5% OCV.
+Insertion is the latest late arrival at any flop or SRAM clock pin, counted from
+the ``clk`` pin, and skew is that less the earliest early arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest arrival
+     - Insertion
+     - Skew
+   * - SS, 0.63 V, 100 C
+     - 344.8 ps
+     - 440.5 ps
+     - 95.7 ps
+   * - TT, 0.70 V, 25 C
+     - 251.8 ps
+     - 323.5 ps
+     - 71.7 ps
+   * - FF, 0.77 V, 0 C
+     - 196.3 ps
+     - 259.8 ps
+     - 63.5 ps
+
+SS comes from ``make check-skew``. TT and FF come from the same target with the
+other corner's cell libraries in place of the slow ones:
+
+::
+
+    make check-skew 'LIBS_SS=$(LIBS_TT)' CHECKS_BUILD=build/checks_TT
+    make check-skew 'LIBS_SS=$(LIBS_FF)' CHECKS_BUILD=build/checks_FF
+
+Each run lists every clock pin with its arrivals in ``skew/sinks.txt`` of its
+folder. Balance the chip's tree to the ``clk`` pins of the sixteen macros
+against the insertion that each corner's Liberty model gives.
 
 Resets and start-up
 -------------------
 
 All macros of an array share ``rst_n``. A macro reset alone while its western
-neighbour keeps sending would overflow its west buffer. The releases of
-``rst_n`` at the pins of two neighbours must lie within 12 ``clk`` cycles of
-each other, because each macro starts its credit grant a fixed delay after its
-reset ends. ``frst_n`` may be driven per macro, since it does not touch the
-stream. Keep both clocks running while a reset is asserted, and hold it for the
-minimum length given in the specification, section Minimum reset length.
+neighbour keeps sending would overflow its west buffer. ``frst_n`` may be
+driven per macro, since it does not touch the stream. Keep both clocks running
+while a reset is asserted, and hold it for the minimum length given in the
+specification, section Minimum reset length.
 
 To start a macro after both resets:
 
@@ -121,11 +362,62 @@ Supplies
 --------
 
 The supplies (VDD and VSS) are brought out as vertical M7 straps across the
-whole macro. Connect them from the chip's M8 and M9 grid, which can run over the
-macro because the macro routes no higher than M7. The macro's static IR-drop
-budget (Chambal-DDP specification, section Power) is counted from its M7
-straps. The drop in the chip's grid down to those straps therefore comes out of
-the chip's budget.
+whole height of the macro. Connect them from the chip's M8 and M9 grid, which
+can run over the macro because the macro routes no higher than M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - First strap, x from the west edge
+   * - VSS
+     - 64 on M7
+     - 0.544 um
+     - 10.8 um
+     - 1.728 to 2.272 um
+   * - VDD
+     - 64 on M7
+     - 0.544 um
+     - 10.8 um
+     - 2.432 to 2.976 um
+
+Each VDD strap lies 0.16 um east of a VSS strap. The figures are those of the
+hand-off LEF and of the power grid script ``flow/ddp/pdn.tcl``. The supply pins
+also have small M1, M2 and M6 shapes where the rails and the M6 straps end on
+the west and east edges. They lie at the same heights on both edges, so abutted
+macros join VDD to VDD and VSS to VSS there too.
+
+The M7 straps reach 9 nm past the north and south edges, and the top's M5
+straps 23 nm. The LEF closes each layer from M1 to M7 with one box, so its
+obstructions cover a band of 23 nm along the whole north and south edges, also
+in front of the north and south pins. Keep other blocks that far off those
+edges, and check at the chip that the router reaches the north and south pins
+through that band.
+
+Static IR drop is at most 2% per rail (Chambal-DDP specification, section
+Power), counted from the M7 straps. The drops of the two levels add, so the
+tile is allowed 0.5% and the top 1.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop
+     - Limit
+   * - Tile
+     - 0.275%
+     - 0.5%
+   * - Top
+     - 1.17%
+     - 1.5%
+
+These are the sign-off figures of commit b75db68. The same sign-off put the
+macro's power at 168.7 mW at TT in the workload, with each tile counted at its
+own run's 10.96 mW. The drop in the chip's grid down to the M7 straps comes out of the
+chip's budget.
 
 Modes and scan
 --------------
@@ -154,6 +446,10 @@ logic directly in place of the reset synchronizers, so the tester controls both
 resets.
 
 The macro has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
+Chains 0 to 15 first pass a segment of their feeder's flops and then enter a
+tile, so that the 19 ``clk`` chains are about equal and the longest sets the
+shift time. The figures are traced by ``make check-scan`` on the routed
+netlists of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -161,49 +457,110 @@ The macro has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
    * - Chain
      - Logic
      - Clock
+     - Flops
+     - Shift cycles
    * - 2k and 2k + 1, for k = 0 to 7
-     - chains 0 and 1 of tile k
+     - 321 flops of feeder k, then chain 0 or 1 of tile k (2,029 flops)
      - ``clk``
+     - 2,350
+     - 2,350
    * - 16 to 18
-     - top level
+     - the other flops of the top level on ``clk``
      - ``clk``
+     - 2,348, 2,348 and 2,349
+     - 2,154, 2,209 and 2,193
    * - 19
-     - top level
+     - the top level's ``fclk`` flops
      - ``fclk``
+     - 498
+     - 498
+
+A bit crosses a falling-edge flop that feeds a rising-edge flop in half a
+cycle, so chains 16 to 18, which hold the falling-edge registers ahead of the
+SRAMs, shift in fewer cycles than they hold flops. Load patterns by the shift
+cycles of each chain. A full load takes 2,350 cycles, against 3,916 before the
+chains were balanced.
 
 No chain mixes clocks, and the macro contains no lockup latches. If you join
 chains at the chip, place a lockup latch where a ``clk`` chain meets the
 ``fclk`` chain. The chains are stitched in the layout flow, not in the RTL, so
-test from the netlist of the hand-off. The chain lengths follow from that
-stitching.
+test from the netlist of the hand-off.
 
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff`` from the routed and
+signed-off macro (``build/ddp/final.*`` and ``build/ddp_tile/final.*``) and from
+the timing models that ``make models`` writes. It then runs the pin check and
+reads each SDC back with the hand-off netlist and the cell libraries alone,
+and fails on any warning. On the layout signed off at commit b75db68, with
+both levels routed and the timing models built, it took 36 seconds with three
+threads.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
+     - View
      - Use
-   * - GDS
+   * - ``ddp.gds``
+     - Layout of the routed top, with the layouts of the tile and the cells
+       merged in
      - Merge into the chip layout, and the chip's DRC and LVS.
-   * - LEF
-     - Chip floorplan and routing. It gives the outline, the pins, the
-       obstructions up to M7 and the M7 supply straps.
-   * - Liberty at SS, TT and FF
-     - Chip timing, from the extracted timing of the routed macro. SS is for
-       setup, FF for hold and TT for typical timing. The port timing of each
-       model must agree with the flat timing of the macro within 5 ps.
-   * - Netlist
+   * - ``ddp.lef``
+     - Abstract with the outline, every pin, the obstructions on M1 to M7 and
+       the M7 supply straps
+     - Chip floorplan and routing.
+   * - ``ddp_SS.lib``, ``ddp_TT.lib``, ``ddp_FF.lib``
+     - Timing models from the extracted timing of the routed macro
+     - Chip timing. SS is for setup, FF for hold and TT for typical timing.
+       The port timing of each model must agree with the flat timing of the
+       macro within 5 ps.
+   * - ``ddp.v``
+     - Netlist of the module ``ddp_tile`` followed by ``ddp``, without fill
+       and tap cells
      - Gate-level simulation, scan patterns, and flat timing of the chip.
-   * - SPEF
-     - Parasitics of the routed macro, for flat timing with the netlist.
-   * - SDC
-     - The macro's clocks, modes, port budgets and timing exceptions, each
-       exception with its reason.
-   * - Pin order
-     - Every pin by edge, in order, with its layer and offset, for the chip
-       floorplan and the abutment.
+   * - ``ddp.spef``, ``ddp_tile.spef``
+     - Parasitics of the routed top and of the tile
+     - Flat timing with the netlist. Read ``ddp_tile.spef`` into each of the
+       eight tiles (``column[0].u_tile`` to ``column[7].u_tile``) with
+       ``-path``.
+   * - ``ddp_func.sdc``, ``ddp_shift.sdc``
+     - Clocks, case analysis, port budgets and timing exceptions of each mode
+     - Flat timing with the netlist and the SPEF.
+   * - ``ddp_source.sdc``
+     - The project's constraint file, from which both SDC files are written
+     - The written reason of each timing exception.
+   * - ``ddp_pins.txt``
+     - Every signal pin by edge with its direction, layer, offset and width,
+       west and east from south to north, north and south from west to east
+     - Chip floorplan and the abutment.
 
-These views are built from the routed and signed-off macro. The layout flow
-does not reach routing yet, so none of them has been built.
+The kit has one extraction rule set, a single model that stands for every
+corner, so SS, TT and FF extraction would give the same parasitics. Each level
+therefore has one SPEF, and you read it at every corner.
+
+Both SDC files are written on the routed top from ``constraints/ddp.sdc`` with
+the mode set. They read with the hand-off netlist and the kit's libraries
+alone. Times are in ps and loads in fF. ``set_driving_cell`` names the slow library's ``BUFx2``, as at
+sign-off. ``ddp_source.sdc`` is for reading only, because it finds the mean
+clock arrival with a helper of the sign-off tools. It gives the reason of each
+exception, the bound on the asynchronous resets and the bound on the crossings
+between ``clk`` and ``fclk``.
+
+``handoff/ddp.lef`` and ``handoff/ddp_pins.txt`` are committed, so that the
+chip's floorplan can start from the repository. Each begins with a line that
+names its generator. ``make handoff-commit`` copies them from the build, and
+sign-off checks that the committed copies equal the built ones.
+
+What rests on estimates
+-----------------------
+
+- The SRAM (``fakeram_256x128``) has one timing view, which stands for every
+  corner and is derated by 10% instead of 5%. Every figure on an SRAM path is
+  therefore an estimate, and so are the SRAM sides of the timing models.
+- The kit ships no layout of the SRAM, so it stays an empty cell in
+  ``ddp.gds``. The chip must supply its layout.
+- Power and IR drop take each SRAM at 1.5 mW, the specification's figure.
+- The Liberty models cover the functional mode only. Time scan shift flat,
+  from the netlist and the SPEF with ``ddp_shift.sdc``.

@@ -30,9 +30,16 @@ bench-four-state:
 	$(call run_simulation,$(FOUR_STATE_BUILD)/files.f,ddp_tb,1) +test=$(TEST) +period_ns=1 | tee $(FOUR_STATE_BUILD)/$(TEST).log
 	@tail -1 $(FOUR_STATE_BUILD)/$(TEST).log | grep -q '^BENCH PASS' || { echo "bench-four-state: FAIL $(TEST)"; exit 1; }
 
-# Every level to GDS, then sign-off, tile first, and the own checks
+# Every level to GDS and its hand-off views, then sign-off, tile first, and
+# the own checks
+# The top's run compares the committed hand-off views with the built ones, so
+# the views come first. SIGNOFF_FLAGS can add --record or --release.
+SIGNOFF_JOBS := 14
+SIGNOFF_FLAGS :=
+
 .PHONY: signoff bench-four-state
 signoff: top-gds
-	signoff run signoff/ddp_tile.toml
-	signoff run signoff/ddp.toml
+	$(MAKE) handoff
+	signoff run signoff/ddp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ddp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
