@@ -524,7 +524,11 @@ its last line is ``BENCH PASS`` and no assertion has failed.
        odd and an even N below it, negative scales and a scale of 0
    * - ``+test=conflicts``
      - Footprints over two channels, which cause bank conflicts, and east
-       back-pressure, with no beat lost or reordered
+       back-pressure, with no beat lost or reordered. Rows in one tile whose
+       reads all fall on one SRAM, with each beat's cycle at the east pins
+       checked against the read order of the Chambal-DDP interface, section When
+       requests meet. A core reset after traffic, then beats ahead of the first row
+       marker, which must pass unchanged and set ROW_ERROR
    * - ``+test=resets``
      - Each reset alone in mid-traffic and both together, at the minimum length
        and from a random start state. An access and a load beat in the first
@@ -540,7 +544,9 @@ its last line is ``BENCH PASS`` and no assertion has failed.
      - Partial sums driven to both 32-bit limits
    * - ``+test=skew``
      - The bench's neighbours leaving reset up to 12 cycles before and after the
-       macro, with every credit kept and the stream at full rate
+       macro, with every credit kept and the stream at full rate. The cycle of
+       each beat at the east pins, checked against the cycle at which it was
+       sent, at full rate and with random gaps at the west pins
    * - ``+test=model``
      - The case file written by the reference model, with the east output
        checked word by word

@@ -213,6 +213,13 @@ module ddp_tb;
   longint slice_first_east [int unsigned];
   longint slice_beats [int unsigned];
 
+  // send and arrival cycles of the beats of one slice
+  bit timing_on = 1'b0;
+  int unsigned timing_slice = 0;
+  longint timing_sent [$];
+  bit timing_marked [$];
+  longint timing_arrived [$];
+
   always @(posedge clk) begin : west_sender
     int credits;
     beat_t beat;
@@ -250,6 +257,10 @@ module ddp_tb;
         west_data <= beat.data;
         west_slice = beat.slice;
         credits--;
+        if (timing_on && beat.slice == timing_slice) begin
+          timing_sent.push_back(cycle);
+          timing_marked.push_back(beat.row);
+        end
       end else begin
         west_valid <= 1'b0;
         west_row <= 1'b0;
@@ -298,6 +309,9 @@ module ddp_tb;
             slice_first_east[expected.slice] = cycle;
           end
           slice_last[expected.slice] = cycle;
+          if (timing_on && expected.slice == timing_slice) begin
+            timing_arrived.push_back(cycle);
+          end
           if (slice_beats.exists(expected.slice)) begin
             slice_beats[expected.slice]++;
           end else begin
@@ -978,6 +992,65 @@ module ddp_tb;
     return (LANES >= 2) ? 1.6 : 0.9;
   endfunction
 
+  // record the send and arrival cycles of the next slice
+  function automatic void time_next_slice();
+    timing_slice = slice_count;
+    timing_sent.delete();
+    timing_marked.delete();
+    timing_arrived.delete();
+    timing_on = 1'b1;
+  endfunction
+
+  // Without conflicts and with every east credit returned, a tile issues a beat
+  // as soon as it reaches the head of its buffer and the step before has gone,
+  // and it spends one more step on the marker of a row. Nothing after issue
+  // waits, so each tile passes a beat on a fixed number of cycles after its
+  // issue. The fixed delays cancel when every arrival is taken relative to the
+  // first one.
+  function automatic void pass_tiles(input longint entered [$], input bit marked [$], input int first_tile,
+                                     output longint left [$]);
+    longint issue [TILES];
+    longint at;
+    int steps;
+    steps = (LANES == 2) ? 1 : 2;
+    left = {};
+    foreach (issue[t]) begin
+      issue[t] = (entered.size() > 0) ? entered[0] - 1000 : 0;
+    end
+    foreach (entered[b]) begin
+      at = entered[b];
+      for (int t = first_tile; t < TILES; t++) begin
+        at = ((at > issue[t] + 1) ? at : issue[t] + 1) + longint'(marked[b]) + longint'(steps - 1);
+        issue[t] = at;
+      end
+      left.push_back(at);
+    end
+  endfunction
+
+  function automatic void check_stream_timing(string what);
+    longint predicted [$];
+    int misses;
+    timing_on = 1'b0;
+    if (timing_sent.size() == 0 || timing_arrived.size() != timing_sent.size()) begin
+      fail($sformatf("%s: %0d beats sent and %0d arrived on record", what, timing_sent.size(),
+                     timing_arrived.size()));
+      return;
+    end
+    pass_tiles(timing_sent, timing_marked, 0, predicted);
+    misses = 0;
+    foreach (predicted[b]) begin
+      if (timing_arrived[b] - timing_arrived[0] != predicted[b] - predicted[0]) begin
+        misses++;
+        if (misses <= 5) begin
+          fail($sformatf("%s: beat %0d left the east pins %0d cycles after the first, expected %0d",
+                         what, b, timing_arrived[b] - timing_arrived[0], predicted[b] - predicted[0]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d beats timed at the east pins, %0d off the expected cycle", what, predicted.size(),
+                   misses));
+  endfunction
+
   // resets
   longint core_fall_edge = 0;
   longint core_rise_edge = 0;
@@ -1568,6 +1641,118 @@ module ddp_tb;
       fail($sformatf("conflicts: %0d beats out, expected %0d", slice_beats[slice], 22 * 64));
     end
     reg_check(ADDR_FLAGS, 32'h0, "FLAGS after conflicts");
+
+    foreach (ONE_BANK_TILES[i]) begin
+      note($sformatf("conflicts: every read of tile %0d on one SRAM", ONE_BANK_TILES[i]));
+      one_bank_rows(ONE_BANK_TILES[i]);
+    end
+
+    note("conflicts: core reset, then beats ahead of a short first row through stalls");
+    rows_after_reset();
+  endtask
+
+  // The beats ahead of the row keep the tiles after it backed up, so each tile
+  // stalls while the row is in its pipeline. The row is shorter than the sum
+  // queue, whose entries behind the row's items then still hold beats from
+  // ahead of it. The replies and sums of the traffic before the reset are still
+  // in the tiles.
+  localparam int AHEAD_BEATS = 200;
+  localparam int SHORT_ROW = 4;
+
+  task automatic rows_after_reset();
+    int views [TILES];
+    int unsigned slice;
+    longint start;
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_host();
+    wait_grant();
+
+    // load views of short rows
+    reg_write(ADDR_CONTROL, 32'h1);
+    for (int f = 0; f < TILES; f++) begin
+      simple_view(views[f], 64, 2, SHORT_ROW, 20.0 + 4.0 * f, 0.6 + 0.1 * f, 30000);
+    end
+    load_all(views);
+    wait_load_counts(20000.0, "loads after the core reset");
+
+    // send the beats ahead and the first row against a slow east side
+    start = east_beats;
+    drain_percent = 15;
+    queue_loose(AHEAD_BEATS);
+    queue_slice(slice, views, 0, 1, INPUT_RANDOM);
+    wait_drained("short row after the beats ahead of it");
+    drain_percent = 100;
+    if (east_beats - start != AHEAD_BEATS + SHORT_ROW) begin
+      fail($sformatf("%0d beats after the core reset, expected %0d", east_beats - start, AHEAD_BEATS + SHORT_ROW));
+    end
+    reg_check(ADDR_FLAGS, 32'h00FF_0000, "FLAGS after beats ahead of the first row");
+    reg_write(ADDR_FLAGS, 32'hFFFF_FFFF);
+
+    // finish the views
+    queue_slice(slice, views, 1, 1, INPUT_RANDOM);
+    wait_drained("second short row");
+    wait_table_state(32'h0, 2000.0, "tables after the short rows");
+    reg_check(ADDR_FLAGS, 32'h0, "FLAGS after the short rows");
+  endtask
+
+  // The busy tile reads every edge four channels after the one before, so all
+  // of its reads go to SRAM A and no two share a word. Its feeder serves them
+  // oldest first and port 0 first between equals, which is the order of the
+  // edges, one read a cycle. Each beat's pair is then read two cycles after the
+  // pair before, and the busy tile passes the beats of a row on two cycles
+  // apart. The tiles after it have no conflicts and only shift the beats near
+  // each marker, as pass_tiles gives.
+  localparam int ONE_BANK_BEATS = 48;
+  localparam int ONE_BANK_TILES [2] = '{7, 0};
+
+  task automatic one_bank_rows(int busy);
+    int views [TILES];
+    int unsigned slice;
+    int misses;
+    for (int f = 0; f < TILES; f++) begin
+      if (f == busy) begin
+        simple_view(views[f], 1024, 2, ONE_BANK_BEATS, 512.3, 4.0, 30000);
+      end else begin
+        simple_view(views[f], 64, 2, ONE_BANK_BEATS, 30.0, 0.3 + 0.05 * f, 20000);
+      end
+    end
+    load_all(views);
+    wait_load_counts(20000.0, "loads of the one-bank views");
+    time_next_slice();
+    queue_slice(slice, views, 0, 2, INPUT_RANDOM);
+    wait_drained("one-bank rows");
+    timing_on = 1'b0;
+    if (timing_arrived.size() != 2 * ONE_BANK_BEATS) begin
+      fail($sformatf("one-bank rows: %0d beats on record, expected %0d", timing_arrived.size(),
+                     2 * ONE_BANK_BEATS));
+    end
+
+    // predict each row from its marked beat
+    misses = 0;
+    for (int row = 0; row < 2 && timing_arrived.size() == 2 * ONE_BANK_BEATS; row++) begin
+      longint paced [$];
+      bit marked [$];
+      longint predicted [$];
+      int first;
+      first = row * ONE_BANK_BEATS;
+      for (int b = 0; b < ONE_BANK_BEATS; b++) begin
+        paced.push_back(2 * b);
+        marked.push_back(timing_marked[first + b]);
+      end
+      pass_tiles(paced, marked, busy + 1, predicted);
+      for (int b = 1; b < ONE_BANK_BEATS; b++) begin
+        if (timing_arrived[first + b] - timing_arrived[first] != predicted[b] - predicted[0]) begin
+          misses++;
+          if (misses <= 5) begin
+            fail($sformatf("one-bank rows of tile %0d: row %0d beat %0d left %0d cycles after the first, expected %0d",
+                           busy, row, b, timing_arrived[first + b] - timing_arrived[first],
+                           predicted[b] - predicted[0]));
+          end
+        end
+      end
+    end
+    note($sformatf("conflicts: %0d beats of tile %0d's one-bank rows, %0d off the expected cycle",
+                   timing_arrived.size(), busy, misses));
   endtask
 
   // saturate: partial sums driven to both 32-bit limits
@@ -1687,8 +1872,10 @@ module ddp_tb;
       wait_drained("skew first row");
 
       // full rate afterwards
+      time_next_slice();
       queue_slice(slice, views, 1, 4, INPUT_RANDOM);
       wait_drained("skew rows");
+      check_stream_timing("skew rows");
       note($sformatf("skew: %0.3f voxels per cycle at the east pins", slice_east_rate(slice)));
       if (slice_east_rate(slice) < required_rate()) begin
         fail($sformatf("skew: %0.3f voxels per cycle at the east pins, below %0.1f", slice_east_rate(slice),
@@ -1696,6 +1883,20 @@ module ddp_tb;
       end
     end
     skew_mode = 1'b0;
+
+    // time rows whose random gaps at the west pins leave tiles idle between bursts
+    note("skew: rows with random gaps at the west pins");
+    for (int f = 0; f < TILES; f++) begin
+      simple_view(views[f], 64, 6, 24, 30.0, 0.2 + 0.02 * f, 20000);
+    end
+    load_all(views);
+    wait_load_counts(20000.0, "loads of the rows with gaps");
+    sender_gap_percent = 30;
+    time_next_slice();
+    queue_slice(slice, views, 0, 6, INPUT_RANDOM);
+    wait_drained("skew rows with gaps");
+    sender_gap_percent = 0;
+    check_stream_timing("skew rows with gaps");
   endtask
 
   // ahb: registers, responses and transfer types
