@@ -7,7 +7,8 @@ stood, and the plan and the specification were changed to remove it. Findings
 R1 to R7 come from that review. Findings S1 to S4 come from a second review,
 made by reading the specification. Findings L1 to L3 came later, from the first
 placed top level and from the tile's own checks, and L4 from the top's first
-sign-off run. They changed the plan in the same way.
+sign-off run. Findings F1 to F4 came from the reports of the first design that
+both levels signed off (commit b75db68). They changed the plan in the same way.
 
 A finding is high when it gives wrong voxels, loses data or stops the stream in
 normal use, and medium when it misses a limit or corrupts data only after a
@@ -233,6 +234,48 @@ Findings
        synchronizer's last flop ahead of the choice.
      - ``signoff`` crossings on the routed top (the raw resets reach only
        their own synchronizer flops)
+
+   * - F1
+     - Surviving mutants. The top's mutants check left four of 50 mutants
+       alive and the tile's two, so a fault in those lines of the RTL would
+       pass the testbench unseen.
+     - Medium
+     - The testbench checks the cycle of each beat at the east pins against
+       the read order and the credit loops of the specification, and beats
+       ahead of the first row marker after a core reset. That kills
+       mutants 9, 90 and 23. Mutants 21, 101 and 94 are shown equivalent in
+       run ``r09_closure``, 94 only within the specified ROW_LENGTH range.
+     - ``+test=conflicts``, ``+test=skew``, ``signoff`` mutants
+   * - F2
+     - Utilization at the start not measured. The specification asks for
+       tiles that start at 58%, and the tile's figure at the start was only
+       estimated in prose. A tile that starts far above it routes with less
+       room for repair and the tree.
+     - Medium
+     - The floorplan check computes the standard-cell area of the netlist
+       that enters placement, scan flops included, over the tile's core and
+       fails more than one point from 58%. The tile enters at 59.9%. The
+       outline is frozen, so the miss stands in ``signoff/pending``.
+     - ``make check-floorplan-tile`` (in CI)
+   * - F3
+     - Unbalanced scan chains. The top's three ``clk`` chains held about
+       4,060 flops each and each tile chain about 2,030, so the longest chain
+       set a shift of 3,916 cycles where 2,350 would do.
+     - Medium
+     - Each tile chain enters through a segment of 321 of its feeder's flops,
+       the ones nearest the tile pin, and the top's own ``clk`` chains keep the
+       rest: 2,350 flops on chains 0 to 15, 2,348 to 2,349 on chains 16 to 18.
+     - ``make check-scan`` on the routed netlists (20 chains)
+   * - F4
+     - Thin hold margin at FF. The top's hold slack at FF was +6.7 ps in
+       sign-off and +10.5 ps flat, so a layout change such as F3 could push
+       it below zero.
+     - Medium
+     - Kept through F3 and recorded: +11.7 ps in sign-off and +12.0 ps flat,
+       set by short transfers between a feeder's view registers and its row
+       registers (column 0, ``view_denominator_step`` to
+       ``denominator_step``).
+     - ``signoff`` slack and ``make check-flat``
 
 Points the requirements left open
 ---------------------------------
