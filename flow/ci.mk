@@ -33,12 +33,13 @@ bench-four-state:
 # Every level to GDS and its hand-off views, then sign-off, tile first, and
 # the own checks
 # The top's run compares the committed hand-off views with the built ones, so
-# the views come first. SIGNOFF_FLAGS can add --record or --release.
+# the views come first, and it times the tiles at TT from a view that the top's
+# own layout never needs. SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_JOBS := 14
 SIGNOFF_FLAGS :=
 
 .PHONY: signoff bench-four-state
-signoff: top-gds
+signoff: top-gds tile-abstract
 	$(MAKE) handoff
 	signoff run signoff/ddp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ddp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
