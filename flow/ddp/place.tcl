@@ -154,8 +154,10 @@ dict for {clock numbers} $chains {
 set chain_report {}
 
 # Size the feeder segments
-# Each tile chain enters its tile through a segment of its feeder's flops, so
+# Each tile chain leaves its tile through a segment of its feeder's flops, so
 # that the 16 tile chains and the top's three clk chains come out about equal.
+# The segment follows the tile rather than leading it, so that the tile's scan
+# inputs stay on the scan input ports, as in the synthesized netlist.
 set tile_flops 0
 set netlist [open [setting TILE_NETLIST]]
 while {[gets $netlist line] >= 0} {
@@ -174,8 +176,8 @@ set segment [expr {int(round($chain_mean - $tile_chain))}]
 puts [format "place: %d top clk flops, tile chains of %.1f, %d flops a segment" $top_flops $tile_chain $segment]
 
 # Take each segment from the feeder flops nearest its tile pin
-# The pin of the segment's tile chain is reached from the segment's last flop,
-# in place of the scan input port.
+# The segment's first flop takes the tile chain's scan output, and its last
+# flop drives the scan output port.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -194,7 +196,7 @@ for {set column 0} {$column < 8} {incr column} {
   }
   for {set side 0} {$side < 2} {incr side} {
     set chain [expr {2 * $column + $side}]
-    set pin [$tile findITerm "scan_in\[$side\]"]
+    set pin [$tile findITerm "scan_out\[$side\]"]
     lassign [pin_centre $pin] pin_x pin_y
     set keyed {}
     foreach inst $feeder {
@@ -216,12 +218,11 @@ for {set column 0} {$column < 8} {incr column} {
     }
     set feeder $remaining
 
-    # Hang the segment between the scan input and the tile pin
+    # Hang the segment between the tile pin and the scan output
     set members [port_clock_ends [loop_order $nearest 5.0]]
-    set old [$pin getNet]
     $pin disconnect
-    remove_dead_ties $old
-    set previous [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_${chain}_tile_out"]
+    $pin connect $previous
     foreach inst $members {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {
@@ -230,8 +231,12 @@ for {set column 0} {$column < 8} {incr column} {
       $si connect $previous
       set previous [pin_net [$inst findITerm QN] "scan_${chain}_[$inst getId]"]
     }
-    $pin connect $previous
-    lappend chain_report [format "chain %2d  clk   %5d flops of feeder %d, then tile %d chain %d" $chain [llength $members] $column $column $side]
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    $bterm disconnect
+    remove_dead_ties $old
+    $bterm connect $previous
+    lappend chain_report [format "chain %2d  clk   tile %d chain %d, then %5d flops of feeder %d" $chain $column $side [llength $members] $column]
   }
 }
 
