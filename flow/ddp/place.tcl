@@ -89,10 +89,13 @@ proc port_clock_ends {insts} {
   return $insts
 }
 
-# Hang the flops of one chain between its ports
-# The scan flops have QN only, so every stage of a chain inverts.
-proc stitch {chain insts} {
-  set previous [port_net "scan_in\[$chain\]"]
+# Hang the flops of one chain between its input and its output port
+# The chain starts at its scan input port unless a net is given. The scan
+# flops have QN only, so every stage of a chain inverts.
+proc stitch {chain insts {previous ""}} {
+  if {$previous eq ""} {
+    set previous [port_net "scan_in\[$chain\]"]
+  }
   foreach inst $insts {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -221,21 +224,9 @@ for {set column 0} {$column < 8} {incr column} {
     # Hang the segment between the tile pin and the scan output
     set members [port_clock_ends [loop_order $nearest 5.0]]
     $pin disconnect
-    set previous [odb::dbNet_create $block "scan_${chain}_tile_out"]
-    $pin connect $previous
-    foreach inst $members {
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} {
-        error "place: [$inst getName]/SI is already on a chain"
-      }
-      $si connect $previous
-      set previous [pin_net [$inst findITerm QN] "scan_${chain}_[$inst getId]"]
-    }
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set old [$bterm getNet]
-    $bterm disconnect
-    remove_dead_ties $old
-    $bterm connect $previous
+    set tile_out [odb::dbNet_create $block "scan_${chain}_tile_out"]
+    $pin connect $tile_out
+    stitch $chain $members $tile_out
     lappend chain_report [format "chain %2d  clk   tile %d chain %d, then %5d flops of feeder %d" $chain $column $side [llength $members] $column]
   }
 }
