@@ -7,20 +7,20 @@ ddp,bench_reload_slice3_voxels_per_cycle,1.193
 ddp,bench_stream_end_ns,137238
 ddp,bench_stream_start_ns,5520
 ddp,bench_voxels_per_cycle,1.99
-ddp,cell_area_um2,8131.22
+ddp,cell_area_um2,8142.1
 ddp,core_area_um2,121278
 ddp,die_area_um2,121278
 ddp,excepted_endpoints,1030
 ddp,exceptions,8
-ddp,hold_slack_ns,0.00668
+ddp,hold_slack_ns,0.011969
 ddp,max_delays_ns,1
 ddp,period_ns,1
-ddp,power_mw,168.688
-ddp,setup_slack_ns,0.073336
+ddp,power_mw,168.733
+ddp,setup_slack_ns,0.054106
 ddp,synth_cells,41220
 ddp,timed_endpoints,58794
 ddp,voxel_rate_margin,0.39
-ddp,wire_length_um,415675
+ddp,wire_length_um,436150
 ddp_tile,bench_cycles,137288
 ddp_tile,bench_lanes,2
 ddp_tile,bench_reload_slice1_voxels_per_cycle,1.294
