@@ -262,7 +262,7 @@ Findings
        4,060 flops each and each tile chain about 2,030, so the longest chain
        set a shift of 3,916 cycles where 2,350 would do.
      - Medium
-     - Each tile chain enters through a segment of 321 of its feeder's flops,
+     - Each tile chain leaves through a segment of 321 of its feeder's flops,
        the ones nearest the tile pin, and the top's own ``clk`` chains keep the
        rest: 2,350 flops on chains 0 to 15, 2,348 to 2,349 on chains 16 to 18.
      - ``make check-scan`` on the routed netlists (20 chains)
@@ -271,10 +271,9 @@ Findings
        sign-off and +10.5 ps flat, so a layout change such as F3 could push
        it below zero.
      - Medium
-     - Kept through F3 and recorded: +11.7 ps in sign-off and +12.0 ps flat,
-       set by short transfers between a feeder's view registers and its row
-       registers (column 0, ``view_denominator_step`` to
-       ``denominator_step``).
+     - Kept through F3 and recorded: +12.0 ps in sign-off and +13.1 ps flat,
+       set by an AHB data input into the slave's request register and by
+       short transfers inside the feeders (run ``r09_closure``).
      - ``signoff`` slack and ``make check-flat``
 
 Points the requirements left open

@@ -38,15 +38,14 @@ registered next to the pins, behind one buffer each.
      - 54.684 um
 
 Offsets are pin centres, from the hand-off LEF of the layout signed off at
-commit b75db68.
-The pin order file gives every signal pin of the macro in the same form.
+commit 0cc8838. The pin order file gives every signal pin of the macro in the same form.
 
 ``make check-pins`` reads the pins from the hand-off LEF and from the routed
 top's DEF (``build/ddp/final.def``). It fails where a west pin has no east twin
 on the same layer, at the same offset and with the same width, where two twins
 do not pair an output with an input, where the LEF lacks the M7 supply straps or
 an obstruction on M1 to M7, and where the LEF and the DEF disagree on any pin.
-On the layout signed off at commit b75db68 it ends with:
+On the layout signed off at commit 0cc8838 it ends with:
 
 ::
 
@@ -161,14 +160,14 @@ the pins.
      - Mean arrival, ``clk``
      - Mean arrival, ``fclk``
    * - SS
-     - 326.5 ps
-     - 124.5 ps
+     - 323.2 ps
+     - 138.1 ps
    * - TT
-     - 248.1 ps
-     - 95.2 ps
+     - 245.0 ps
+     - 106.1 ps
    * - FF
-     - 203.5 ps
-     - 78.8 ps
+     - 200.8 ps
+     - 88.2 ps
 
 The setup and hold arcs already carry the 5% on-chip-variation derates and the
 SRAMs' 10%. The clock-to-output arcs are written without derates. Apply your
@@ -210,22 +209,22 @@ does not read, and the clock and test pins have no arc.
      - Difference
    * - SS
      - 1,318
-     - ``scan_out[19]`` fall, latest clock-to-output
-     - 442.74 ps
-     - 443.38 ps
-     - +0.64 ps
+     - ``scan_out[11]`` fall, latest clock-to-output
+     - 560.02 ps
+     - 560.73 ps
+     - +0.71 ps
    * - TT
      - 1,318
-     - ``ahb_hrdata[27]`` fall, latest clock-to-output
-     - 219.66 ps
-     - 219.98 ps
-     - +0.32 ps
+     - ``scan_out[19]`` fall, latest clock-to-output
+     - 312.03 ps
+     - 312.37 ps
+     - +0.34 ps
    * - FF
      - 1,318
-     - ``scan_out[19]`` fall, latest clock-to-output
-     - 237.10 ps
-     - 237.48 ps
-     - +0.38 ps
+     - ``scan_out[9]`` fall, latest clock-to-output
+     - 294.44 ps
+     - 294.88 ps
+     - +0.44 ps
 
 ``make abutment`` times two macros abutted west to east from the hand-off
 models alone, with both ``clk`` pins on one clock, propagated: setup at SS and
@@ -240,19 +239,19 @@ hold at FF on every link between them.
      - Link
    * - Setup at SS, eastward
      - 66
-     - +512.2 ps
-     - ``east_data[30]`` to ``west_data[30]``
+     - +510.3 ps
+     - ``east_data[25]`` to ``west_data[25]``
    * - Setup at SS, westward
      - 1
-     - +532.5 ps
+     - +533.3 ps
      - ``west_credit`` to ``east_credit``
    * - Hold at FF, eastward
      - 66
-     - +93.7 ps
-     - ``east_data[44]`` to ``west_data[44]``
+     - +98.3 ps
+     - ``east_data[32]`` to ``west_data[32]``
    * - Hold at FF, westward
      - 1
-     - +106.2 ps
+     - +105.6 ps
      - ``west_credit`` to ``east_credit``
 
 The two 350 ps budgets of a link therefore close at the boundary, with the
@@ -270,7 +269,7 @@ the north band of the macro and is asynchronous to ``clk``, so it needs no
 balancing against it.
 
 The figures below were measured flat over both levels on the layout signed off
-at commit b75db68, with the extracted parasitics of both levels and 5% OCV.
+at commit 0cc8838, with the extracted parasitics of both levels and 5% OCV.
 Insertion is the latest late arrival at any flop or SRAM clock pin, counted from
 the ``clk`` pin, and skew is that less the earliest early arrival.
 
@@ -282,17 +281,17 @@ the ``clk`` pin, and skew is that less the earliest early arrival.
      - Insertion
      - Skew
    * - SS, 0.63 V, 100 C
-     - 344.8 ps
-     - 440.5 ps
-     - 95.7 ps
+     - 344.3 ps
+     - 434.1 ps
+     - 89.8 ps
    * - TT, 0.70 V, 25 C
-     - 251.8 ps
-     - 323.5 ps
-     - 71.7 ps
+     - 249.3 ps
+     - 314.8 ps
+     - 65.5 ps
    * - FF, 0.77 V, 0 C
-     - 196.3 ps
-     - 259.8 ps
-     - 63.5 ps
+     - 196.2 ps
+     - 252.2 ps
+     - 56.0 ps
 
 SS comes from ``make check-skew``. TT and FF come from the same target with the
 other corner's cell libraries in place of the slow ones:
@@ -414,10 +413,10 @@ tile is allowed 0.5% and the top 1.5%.
      - 1.17%
      - 1.5%
 
-These are the sign-off figures of commit b75db68. The same sign-off put the
+These are the sign-off figures of commit 0cc8838. The same sign-off put the
 macro's power at 168.7 mW at TT in the workload, with each tile counted at its
-own run's 10.96 mW. The drop in the chip's grid down to the M7 straps comes out of the
-chip's budget.
+own run's 10.96 mW. The drop in the chip's grid down to the M7 straps comes
+out of the chip's budget.
 
 Modes and scan
 --------------
@@ -446,10 +445,10 @@ logic directly in place of the reset synchronizers, so the tester controls both
 resets.
 
 The macro has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Chains 0 to 15 first pass a segment of their feeder's flops and then enter a
-tile, so that the 19 ``clk`` chains are about equal and the longest sets the
-shift time. The figures are traced by ``make check-scan`` on the routed
-netlists of both levels.
+Chains 0 to 15 first pass a tile's chain and then a segment of their
+feeder's flops, so that the 19 ``clk`` chains are about equal and the longest
+sets the shift time. The figures are traced by ``make check-scan`` on the
+routed netlists of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +459,7 @@ netlists of both levels.
      - Flops
      - Shift cycles
    * - 2k and 2k + 1, for k = 0 to 7
-     - 321 flops of feeder k, then chain 0 or 1 of tile k (2,029 flops)
+     - chain 0 or 1 of tile k (2,029 flops), then 321 flops of feeder k
      - ``clk``
      - 2,350
      - 2,350
@@ -468,7 +467,7 @@ netlists of both levels.
      - the other flops of the top level on ``clk``
      - ``clk``
      - 2,348, 2,348 and 2,349
-     - 2,154, 2,209 and 2,193
+     - 2,154, 2,210 and 2,193
    * - 19
      - the top level's ``fclk`` flops
      - ``fclk``
@@ -493,9 +492,8 @@ Hand-off views
 signed-off macro (``build/ddp/final.*`` and ``build/ddp_tile/final.*``) and from
 the timing models that ``make models`` writes. It then runs the pin check and
 reads each SDC back with the hand-off netlist and the cell libraries alone,
-and fails on any warning. On the layout signed off at commit b75db68, with
-both levels routed and the timing models built, it took 36 seconds with three
-threads.
+and fails on any warning. With both levels routed, it took about two minutes
+with four threads, the three timing models included.
 
 .. list-table::
    :header-rows: 1

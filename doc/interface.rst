@@ -89,7 +89,7 @@ Macro ports
      - AHB-Lite slave outputs
 
 In scan shift (``scan_en`` = 1, ``test_mode`` = 1) the macro has 20 chains.
-Chain 2k+i enters a segment of feeder k's flops and then chain i of tile k,
+Chain 2k+i passes chain i of tile k and then a segment of feeder k's flops,
 chains 16 to 18 hold the top's other ``clk`` flops, and chain 19 holds its
 ``fclk`` flops. The layout flow sizes the segments so that the 19 ``clk``
 chains come out about equal. The lengths of the routed netlists are:
@@ -103,12 +103,12 @@ chains come out about equal. The lengths of the routed netlists are:
      - Shift cycles
    * - 2k and 2k+1, for k = 0 to 7
      - ``clk``
-     - 321 of feeder k, then 2,029 of tile k (2,350)
+     - 2,029 of tile k, then 321 of feeder k (2,350)
      - 2,350
    * - 16 to 18
      - ``clk``
      - 2,348, 2,348 and 2,349
-     - 2,154, 2,209 and 2,193
+     - 2,154, 2,210 and 2,193
    * - 19
      - ``fclk``
      - 498

@@ -470,10 +470,11 @@ Test
 
 The macro has full scan with muxed scan flops in 20 chains. Sixteen pass
 through the tiles, two each, and four hold the rest of the top level, three
-on ``clk`` and one on ``fclk``. Each tile chain enters from a segment of its
-feeder's flops, sized so that the 19 ``clk`` chains are about equal (2,350
-flops at most). Their numbering and lengths are given in the Chambal-DDP interface, section Macro ports. No chain
-mixes clocks, and the chains need no lockup latch.
+on ``clk`` and one on ``fclk``. Each tile chain leaves through a segment of
+its feeder's flops, sized so that the 19 ``clk`` chains are about equal (2,350
+flops at most). Their numbering and lengths are given in the Chambal-DDP
+interface, section Macro ports. No chain mixes clocks, and the chains need no
+lockup latch.
 
 - Clock gates take ``scan_en`` as their test enable, which lets the gated flops
   shift.

@@ -138,6 +138,27 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 8,131 um2 of cells
+   * - ``r09_closure``
+     - 0cc8838
+     - tile
+     - sign-off
+     - +54.1 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 2,883 um2 of cells
+   * - ``r09_closure``
+     - 0cc8838
+     - top
+     - sign-off
+     - +54.1 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - 0
+     - 8,142 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
-from the routed layouts of run ``r08_top_signoff``.
+from the routed layouts of run ``r09_closure``. The tile's layout is the same
+as in ``r08_top_signoff``.
