@@ -158,6 +158,16 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 8,142 um2 of cells
+   * - ``r10_release``
+     - b9c54ef
+     - tile, top
+     - release sign-off
+     - +54.1 ps, +54.1 ps
+     - 0
+     - +11.4 ps, +12.0 ps
+     - 0
+     - 0
+     - as ``r09_closure``
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
 from the routed layouts of run ``r09_closure``. The tile's layout is the same

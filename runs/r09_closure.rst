@@ -31,9 +31,10 @@ equal:
     place: chain 18  clk    2349 flops
     place: chain 19  fclk    498 flops
 
-The chains traced and shifted clean, but the first clean ``make signoff``
-failed the top's equivalence and RTL checks, which compare the tiles' inputs
-with ``scan_en`` at 0:
+The chains traced and shifted clean, but the clean ``make signoff`` of commit
+1380589 failed the top's equivalence and RTL checks, which compare the tiles'
+inputs with ``scan_en`` at 0. The RTL check also left 11 divider registers
+undecided, since its random cycles now found differences elsewhere:
 
 ::
 
@@ -52,8 +53,9 @@ the ports, and the lengths do not change:
 
 ``make check-scan`` traced and shifted every chain of the routed netlists of
 both levels: chains 0 to 15 hold 2,350 flops and shift in 2,350 cycles,
-chains 16 to 18 hold 2,348 to 2,349 flops and shift in 2,154, 2,210 and 2,193 cycles
-(falling-edge flops pass a bit in half a cycle), and chain 19 holds 498
+chains 16 to 18 hold 2,348 to 2,349 flops and shift in 2,154, 2,210 and
+2,193 cycles (falling-edge flops pass a bit in half a cycle), and chain 19
+holds 498
 ``fclk`` flops. No chain mixes clocks, and the synchronizer flops stay out of
 the chains as before.
 
