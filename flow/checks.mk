@@ -29,7 +29,7 @@ flat_env = FLAT_TOP=ddp DDP_MODE=$(1) LIB_FILES="$(2)" FAST_LIB_FILES="$(3)" MAC
 progress = 2>&1 | tee $(2) | grep --line-buffered -E '^($(1)|flat):|Error|ERROR' \
 	|| { echo "$(1): FAIL, see $(2)"; exit 1; }
 
-checks: check-skew check-flat check-slvt check-xprop check-scan check-clock-slew check-models check-pins abutment
+checks: check-skew check-flat check-slvt check-xprop check-scan check-clock-slew check-models check-pins check-outline abutment
 
 # Insertion and skew of clk over both levels, flat at the slow corner
 check-skew: | $(LIBS_SS)

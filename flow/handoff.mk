@@ -1,6 +1,6 @@
 # Hand-off views of the macro
 
-.PHONY: handoff handoff-commit check-pins
+.PHONY: handoff handoff-commit check-pins check-outline
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -102,8 +102,19 @@ CHECK_PINS_DEF ?= $(TOP_BUILD)/final.def
 check-pins:
 	$(PYTHON) scripts/check_pins.py --lef $(CHECK_PINS_LEF) --def $(CHECK_PINS_DEF)
 
+# Outline check of both levels' abstracts and layouts
+CHECK_OUTLINE_LEF ?= $(HANDOFF)/ddp.lef
+CHECK_OUTLINE_GDS ?= $(HANDOFF)/ddp.gds
+CHECK_OUTLINE_TILE_LEF ?= $(TILE_ABSTRACT)/ddp_tile.lef
+CHECK_OUTLINE_TILE_GDS ?= $(TILE_BUILD)/final.gds
+
+check-outline:
+	$(PYTHON) scripts/check_outline.py --level ddp $(CHECK_OUTLINE_LEF) $(CHECK_OUTLINE_GDS) \
+		--level ddp_tile $(CHECK_OUTLINE_TILE_LEF) $(CHECK_OUTLINE_TILE_GDS)
+
 handoff: $(HANDOFF_FILES) $(HANDOFF_READBACK)
 	$(PYTHON) scripts/check_pins.py --lef $(HANDOFF)/ddp.lef --def $(TOP_BUILD)/final.def
+	$(MAKE) check-outline
 	@ls -l $(HANDOFF)
 
 # Refresh the committed abstract, pin order and models from the build

@@ -254,15 +254,6 @@ def main():
     if missing:
         faults.append(f"lef: no obstruction on {', '.join(missing)}")
 
-    # Note obstructions past the outline, which the verdict leaves out
-    boxes = [box for layer in present for box in obstructions[layer]]
-    if boxes:
-        reach = {"west": -min(box[0] for box in boxes), "south": -min(box[1] for box in boxes),
-                 "east": max(box[2] for box in boxes) - lef_size[0], "north": max(box[3] for box in boxes) - lef_size[1]}
-        beyond = [f"{edge} {microns(distance, lef_scale)} um" for edge, distance in reach.items() if distance > 0]
-        if beyond:
-            say(f"note: routing obstructions reach past the outline ({', '.join(beyond)}), not judged here")
-
     # Compare the sources
     if lef_size != def_size:
         faults.append("the LEF outline and the DEF die differ")

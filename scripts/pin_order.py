@@ -52,6 +52,9 @@ def read_lef(path, macro):
             raise PinError(f"{where}: macro before its UNITS")
         if words[0] == "SIZE":
             size = (microns_to_units(words[1], scale), microns_to_units(words[3], scale))
+        elif words[0] == "ORIGIN":
+            if [microns_to_units(word, scale) for word in words[1:3]] != [0, 0]:
+                raise PinError(f"{where}: the origin is not at 0 0, which is not read")
         elif words[0] == "END" and words[1:2] == [macro]:
             inside = False
 

@@ -96,6 +96,18 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7
 
+# Remove the rows on the north and south edges
+# Every cell's layout reaches 22 nm past its row (gate cut, rails), and the
+# rails and their via stacks would follow, so cells there would put shapes
+# outside the outline. The other rows keep their places and orientations.
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Place the tiles west to east
 foreach column $columns {
   set x [expr {$tile_x0 + $column * $pitch}]

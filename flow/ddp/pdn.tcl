@@ -11,15 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the whole die
 # The M7 straps become the macro's supply pins, which the chip joins on M8
-# and M9. M5 straps take the rails up to M6 between the macros, at half the
-# kit's usual pitch, because the thin M1 and M2 rails alone dropped 2.5% at
-# large buffers midway between straps 5.4 um apart.
+# and M9. They are cut at the die edges, since the grid's own extent would
+# take them 9 nm past the north and south edges. M5 straps take the rails
+# up to M6 between the macros, at half the kit's usual pitch, because the
+# thin M1 and M2 rails alone dropped 2.5% at large buffers midway between
+# straps 5.4 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
