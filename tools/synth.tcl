@@ -45,8 +45,9 @@ link_design $top
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
 # Map, with stages kept for the equivalence check
+# SYNTH_EFFORT is synthesize's effort (low, medium, high, max).
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # Write the netlist and the reports
 write_netlist $out/synth.v
