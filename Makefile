@@ -14,7 +14,7 @@ HASH := scripts/hash_inputs
 all: tile-place
 
 help:
-	@echo "tile-synth tile-units tile-floorplan tile-scan tile-pdn tile-place tile-picture"
+	@echo "tile-synth tile-units tile-area tile-floorplan tile-scan tile-pdn tile-place tile-picture"
 	@echo "tile-abstract tile-equiv tile-early tile-signoff-design"
 	@echo "top-level targets come from flow/ddp.mk when it is present"
 

@@ -1,6 +1,6 @@
 # Tile partition stages
 
-.PHONY: tile-synth tile-units tile-picture tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-equiv tile-early tile-signoff tile-signoff-design
+.PHONY: tile-synth tile-units tile-area tile-picture tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-equiv tile-early tile-signoff tile-signoff-design
 
 TILE_BUILD := $(BUILD)/ddp_tile
 TILE_DESIGN ?= designs/ddp_tile.json
@@ -20,7 +20,7 @@ TILE_ENV = DESIGN_NAME=ddp_tile \
 # Synthesis
 TILE_SYNTH_ENV = SYNTH_TOP=ddp_tile SYNTH_FILES="$(TILE_FILES)" SYNTH_INCLUDE="$(TILE_INCLUDE)" \
 	SYNTH_LIBS="$(LIBS_SS)" SYNTH_SDC=$(TILE_SDC) \
-	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_TILE_DONT_USE)" SYNTH_EFFORT=$(SYNTH_TILE_EFFORT)
 
 $(TILE_BUILD)/stamps/synth.sha: FORCE | $(LIBS_SS)
 	@test -f $(TILE_DESIGN) || { echo "missing $(TILE_DESIGN)"; exit 1; }
@@ -44,6 +44,12 @@ $(TILE_BUILD)/units/units.txt: $(TILE_BUILD)/synth/synth.v
 	@cat $@
 
 tile-units: $(TILE_BUILD)/units/units.txt
+
+# Cell area by class, shape and unit, of the netlist that enters placement and
+# of synthesis
+tile-area: $(TILE_BUILD)/pdn.odb $(TILE_BUILD)/units/units.txt
+	$(PYTHON) scripts/area_breakdown.py --top ddp_tile --def $(TILE_BUILD)/pdn.def --netlist $(TILE_BUILD)/synth/synth.v \
+		--units $(TILE_BUILD)/units/synth.v --dont-use "$(SYNTH_TILE_DONT_USE)" $(SC_LEF)
 
 # Stages behind the clock tree time the fast corner too
 TILE_TREE_ENV = FAST_LIB_FILES="$(LIBS_FF)"

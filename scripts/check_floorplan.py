@@ -210,6 +210,23 @@ def read_pending(path):
     return rows
 
 
+def read_core(path):
+    """Core area in um2 that the rows of a DEF span, or None and the reason."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        return None, f"no rows in {path}"
+    left = min(int(x) for _, x, _, _, _, _, _ in rows)
+    bottom = min(int(y) for _, _, y, _, _, _, _ in rows)
+    right = max(int(x) + int(count) * int(step) for _, x, _, count, _, step, _ in rows)
+    heights = sorted({int(y) for _, _, y, _, _, _, _ in rows})
+    if len(heights) < 2:
+        return None, f"cannot find the row height in {path}"
+    top = heights[-1] + heights[1] - heights[0]
+    return (right - left) * (top - bottom) / units / units, None
+
+
 def check_start(targets, start_def, sizes, pending):
     """Standard-cell area of the netlist that enters placement over the core."""
     if "start_utilization" not in targets:
@@ -217,19 +234,9 @@ def check_start(targets, start_def, sizes, pending):
     goal, tolerance, key = targets["start_utilization"]
     if start_def is None:
         return fail("no netlist entering placement given (--start)")
-    text = open(start_def).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-    if not rows:
-        return fail(f"no rows in {start_def}")
-    left = min(int(x) for _, x, _, _, _, _, _ in rows)
-    bottom = min(int(y) for _, _, y, _, _, _, _ in rows)
-    right = max(int(x) + int(count) * int(step) for _, x, _, count, _, step, _ in rows)
-    heights = sorted({int(y) for _, _, y, _, _, _, _ in rows})
-    if len(heights) < 2:
-        return fail(f"cannot find the row height in {start_def}")
-    top = heights[-1] + heights[1] - heights[0]
-    core = (right - left) * (top - bottom) / units / units
+    core, problem = read_core(start_def)
+    if core is None:
+        return fail(problem)
     _, _, components, _, _ = read_def(start_def)
     area = 0.0
     cells = 0
