@@ -8,7 +8,8 @@ R1 to R7 come from that review. Findings S1 to S4 come from a second review,
 made by reading the specification. Findings L1 to L3 came later, from the first
 placed top level and from the tile's own checks, and L4 from the top's first
 sign-off run. Findings F1 to F4 came from the reports of the first design that
-both levels signed off (commit b75db68). They changed the plan in the same way.
+both levels signed off (commit b75db68), and F5 from the outline of the
+release 1.0 hand-off views. They changed the plan in the same way.
 
 A finding is high when it gives wrong voxels, loses data or stops the stream in
 normal use, and medium when it misses a limit or corrupts data only after a
@@ -254,9 +255,12 @@ Findings
      - Medium
      - The floorplan check computes the standard-cell area of the netlist
        that enters placement, scan flops included, over the tile's core and
-       fails more than one point from 58%. The tile enters at 59.9%. The
-       outline is frozen, so the miss stands in ``signoff/pending``.
-     - ``make check-floorplan-tile`` (in CI)
+       fails more than one point from 58%. The tile entered at 59.9%. The
+       FIFOs' hold gates took an inverter at every entry flop, so the tile's
+       synthesis now runs at high effort and may use the compact cells whose
+       pins are no denser than OA332x1's. The tile enters at 57.35% (run
+       ``r12_tile_area``).
+     - ``make check-floorplan-tile`` (in CI), ``make tile-area``
    * - F3
      - Unbalanced scan chains. The top's three ``clk`` chains held about
        4,060 flops each and each tile chain about 2,030, so the longest chain
@@ -275,6 +279,18 @@ Findings
        set by an AHB data input into the slave's request register and by
        short transfers inside the feeders (run ``r09_closure``).
      - ``signoff`` slack and ``make check-flat``
+   * - F5
+     - Shapes past the outline. The top's M5 and M7 straps reached 23 nm and
+       9 nm past the north and south edges, and so did the layout of every
+       cell in the rows on those edges (the gate cut by 22 nm). Macros arrayed
+       north to south would short or break spacing rules, and the LEF's
+       obstructions covered a band outside the outline.
+     - Medium
+     - The top's rows on the north and south edges are removed in the
+       floorplan, and the M7 straps end on the edges. The top's placement was
+       redone, and the tile is unchanged (run ``r11_outline``).
+     - ``make check-outline`` (in ``make handoff`` and ``make checks``), and
+       the fault ``obstruction_past_edge`` in the top's sign-off
 
 Points the requirements left open
 ---------------------------------
