@@ -38,14 +38,14 @@ registered next to the pins, behind one buffer each.
      - 54.684 um
 
 Offsets are pin centres, from the hand-off LEF of the layout signed off at
-commit 0cc8838. The pin order file gives every signal pin of the macro in the same form.
+commit ad792b5. The pin order file gives every signal pin of the macro in the same form.
 
 ``make check-pins`` reads the pins from the hand-off LEF and from the routed
 top's DEF (``build/ddp/final.def``). It fails where a west pin has no east twin
 on the same layer, at the same offset and with the same width, where two twins
 do not pair an output with an input, where the LEF lacks the M7 supply straps or
 an obstruction on M1 to M7, and where the LEF and the DEF disagree on any pin.
-On the layout signed off at commit 0cc8838 it ends with:
+On the layout signed off at commit ad792b5 it ends with:
 
 ::
 
@@ -209,22 +209,22 @@ does not read, and the clock and test pins have no arc.
      - Difference
    * - SS
      - 1,318
-     - ``scan_out[11]`` fall, latest clock-to-output
-     - 560.02 ps
-     - 560.73 ps
-     - +0.71 ps
+     - ``scan_out[19]`` fall, latest clock-to-output (``fclk``)
+     - 426.53 ps
+     - 427.14 ps
+     - +0.61 ps
    * - TT
      - 1,318
-     - ``scan_out[19]`` fall, latest clock-to-output
-     - 312.03 ps
-     - 312.37 ps
-     - +0.34 ps
+     - ``scan_out[10]`` fall, latest clock-to-output
+     - 544.40 ps
+     - 544.73 ps
+     - +0.33 ps
    * - FF
      - 1,318
-     - ``scan_out[9]`` fall, latest clock-to-output
-     - 294.44 ps
-     - 294.88 ps
-     - +0.44 ps
+     - ``scan_out[19]`` fall, latest clock-to-output (``fclk``)
+     - 230.33 ps
+     - 230.70 ps
+     - +0.37 ps
 
 ``make abutment`` times two macros abutted west to east from the hand-off
 models alone, with both ``clk`` pins on one clock, propagated: setup at SS and
@@ -239,19 +239,19 @@ hold at FF on every link between them.
      - Link
    * - Setup at SS, eastward
      - 66
-     - +510.3 ps
-     - ``east_data[25]`` to ``west_data[25]``
+     - +487.8 ps
+     - ``east_data[21]`` to ``west_data[21]``
    * - Setup at SS, westward
      - 1
-     - +533.3 ps
+     - +538.2 ps
      - ``west_credit`` to ``east_credit``
    * - Hold at FF, eastward
      - 66
-     - +98.3 ps
-     - ``east_data[32]`` to ``west_data[32]``
+     - +104.2 ps
+     - ``east_data[40]`` to ``west_data[40]``
    * - Hold at FF, westward
      - 1
-     - +105.6 ps
+     - +103.0 ps
      - ``west_credit`` to ``east_credit``
 
 The two 350 ps budgets of a link therefore close at the boundary, with the
@@ -269,7 +269,7 @@ the north band of the macro and is asynchronous to ``clk``, so it needs no
 balancing against it.
 
 The figures below were measured flat over both levels on the layout signed off
-at commit 0cc8838, with the extracted parasitics of both levels and 5% OCV.
+at commit ad792b5, with the extracted parasitics of both levels and 5% OCV.
 Insertion is the latest late arrival at any flop or SRAM clock pin, counted from
 the ``clk`` pin, and skew is that less the earliest early arrival.
 
@@ -281,17 +281,17 @@ the ``clk`` pin, and skew is that less the earliest early arrival.
      - Insertion
      - Skew
    * - SS, 0.63 V, 100 C
-     - 344.3 ps
-     - 434.1 ps
-     - 89.8 ps
+     - 359.8 ps
+     - 455.0 ps
+     - 95.2 ps
    * - TT, 0.70 V, 25 C
-     - 249.3 ps
-     - 314.8 ps
-     - 65.5 ps
+     - 259.4 ps
+     - 332.9 ps
+     - 73.5 ps
    * - FF, 0.77 V, 0 C
-     - 196.2 ps
-     - 252.2 ps
-     - 56.0 ps
+     - 201.4 ps
+     - 265.0 ps
+     - 63.6 ps
 
 SS comes from ``make check-skew``. TT and FF come from the same target with the
 other corner's cell libraries in place of the slow ones:
@@ -389,12 +389,12 @@ also have small M1, M2 and M6 shapes where the rails and the M6 straps end on
 the west and east edges. They lie at the same heights on both edges, so abutted
 macros join VDD to VDD and VSS to VSS there too.
 
-The M7 straps reach 9 nm past the north and south edges, and the top's M5
-straps 23 nm. The LEF closes each layer from M1 to M7 with one box, so its
-obstructions cover a band of 23 nm along the whole north and south edges, also
-in front of the north and south pins. Keep other blocks that far off those
-edges, and check at the chip that the router reaches the north and south pins
-through that band.
+Every pin, obstruction and layout shape of the macro lies inside its outline,
+so copies can abut on any edge. The M7 straps end on the north and south
+edges. The rows along those two edges are left out of the floorplan, because
+each cell's layout reaches up to 22 nm past its row, so the outermost
+0.27 um of the macro holds no cell and no rail. ``make check-outline`` holds
+the hand-off LEF and GDS, and the tile's abstract and GDS, to their outlines.
 
 Static IR drop is at most 2% per rail (Chambal-DDP specification, section
 Power), counted from the M7 straps. The drops of the two levels add, so the
@@ -407,15 +407,15 @@ tile is allowed 0.5% and the top 1.5%.
      - Static IR drop
      - Limit
    * - Tile
-     - 0.275%
+     - 0.267%
      - 0.5%
    * - Top
-     - 1.17%
+     - 1.12%
      - 1.5%
 
-These are the sign-off figures of commit 0cc8838. The same sign-off put the
-macro's power at 168.7 mW at TT in the workload, with each tile counted at its
-own run's 10.96 mW. The drop in the chip's grid down to the M7 straps comes
+These are the sign-off figures of commit ad792b5. The same sign-off put the
+macro's power at 165.6 mW at TT in the workload, with each tile counted at its
+own run's 10.56 mW. The drop in the chip's grid down to the M7 straps comes
 out of the chip's budget.
 
 Modes and scan

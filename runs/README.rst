@@ -168,7 +168,36 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - as ``r09_closure``
+   * - ``r11_outline``
+     - a2a1dcb
+     - top (tile as ``r09_closure``)
+     - release sign-off
+     - +83.8 ps
+     - 0
+     - +12.2 ps
+     - 0
+     - 0
+     - 8,108.5 um2 of cells
+   * - ``r12_tile_area``
+     - ad792b5
+     - tile
+     - release sign-off
+     - +76.7 ps
+     - 0
+     - +13.3 ps
+     - 0
+     - 0
+     - 2,791.8 um2 of cells
+   * - ``r12_tile_area``
+     - ad792b5
+     - top
+     - release sign-off
+     - +102.8 ps
+     - 0
+     - +11.9 ps
+     - 0
+     - 0
+     - 8,128.9 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
-from the routed layouts of run ``r09_closure``. The tile's layout is the same
-as in ``r08_top_signoff``.
+from the routed layouts of run ``r12_tile_area``.
