@@ -180,6 +180,13 @@ each model's own insertion off its arcs, the latest off the launch and the
 earliest off the capture, which hides the spread of the macro's clock tree.
 On the stream at SS that adds about 44 ps of setup slack that is not there.
 
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` hold
+the earliest and the latest arrival at the register and SRAM clock pins on
+``clk``, in the top and inside the tiles, with the falling-edge flops included
+and the clock gates left out. ``cell_rise`` counts from the rising edge at the
+``clk`` pin and ``cell_fall`` from the falling one, whichever edge a flop
+takes, and both are tables over the slew at that pin without derates.
+
 The models give ``rst_n`` a setup arc against ``clk`` and ``frst_n`` one
 against ``fclk``, and both arcs include the clock insertion. Time the resets
 as inputs of those clocks. A Liberty arc cannot carry the SDC's
@@ -197,6 +204,9 @@ It fails on any arc that differs by more than 5 ps or exists on one side only.
 Each input gives a setup and a hold arc and each output a minimum and a
 maximum clock-to-output arc, for each edge. ``ahb_htrans[0]``, which the slave
 does not read, and the clock and test pins have no arc.
+The same target reads each clock tree path table of ``clk`` at the slew that
+the flat macro sees at ``clk``, and fails where it differs by more than 5 ps
+from the flat macro's arrivals without derates.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ $(foreach corner,$(MODEL_CORNERS),$(eval $(call model_rule,$(corner))))
 
 models: $(MODEL_LIBS)
 
-# Port timing of each model against the flat block
+# Port timing and clk insertion of each model against the flat block
 # Each corner leaves its outcome in a status file, so that the verdict below
 # also names the corners that crashed.
 MODEL_CHECK := $(CHECKS_BUILD)/models
@@ -75,7 +75,7 @@ check-models: $(foreach corner,$(MODEL_CORNERS),check-models-$(corner))
 	if [ -n "$$failed" ]; then \
 		echo "check-models: FAIL at$$failed, see $(MODEL_CHECK)"; exit 1; \
 	fi; \
-	echo "check-models: PASS $(MODEL_DIR) at $(MODEL_CORNERS), every arc within $(MODEL_LIMIT) ps of the flat block"
+	echo "check-models: PASS $(MODEL_DIR) at $(MODEL_CORNERS), every arc and clk clock tree path within $(MODEL_LIMIT) ps of the flat block"
 
 # Two macros abutted west to east, from their models alone
 # Setup is timed at the slow corner and hold at the fast one.

@@ -1,4 +1,4 @@
-# Port timing of the Liberty models against the flat block
+# Port timing and clock insertion of the Liberty models against the flat block
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -44,22 +44,21 @@ proc worst_ends {ends check side} {
     return $worst
 }
 
-# Write the figures of every port
-proc port_figures {table} {
-    set out [open $table.tmp w]
+# List the figures of every port
+proc port_figures {} {
+    set lines {}
     set inputs [lsort [lmap port [all_inputs] { get_full_name $port }]]
     set outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
     foreach port $inputs {
-        puts $out "port $port input"
+        lappend lines "port $port input"
     }
     foreach port $outputs {
-        puts $out "port $port output"
+        lappend lines "port $port output"
     }
     set clock_ports {}
     foreach clock [all_clocks] {
         lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
     }
-    set rows 0
     foreach port [concat $inputs $outputs] {
         if {$port in $clock_ports} {
             continue
@@ -74,16 +73,173 @@ proc port_figures {table} {
                 set ends [find_timing_paths $option [get_ports $port] -path_delay $delay -group_path_count 1]
                 dict for {clock found} [worst_ends $ends $check $side] {
                     lassign $found slack figure pin
-                    puts $out [format "arc %s %s %s %s %.2f %s" $port $edge $check $clock $figure $pin]
-                    incr rows
+                    lappend lines [format "arc %s %s %s %s %.2f %s" $port $edge $check $clock $figure $pin]
                 }
             }
         }
     }
+    return $lines
+}
+
+# Write one side's table, closed by its count of arcs
+proc write_table {table lines} {
+    set rows [llength [lsearch -all $lines "arc *"]]
+    set out [open $table.tmp w]
+    puts $out [join $lines "\n"]
     puts $out "end $rows"
     close $out
     file rename -force $table.tmp $table
     return $rows
+}
+
+# Return the early and late arrivals at a pin from one edge of a clock
+proc edge_arrivals {pin clock symbol} {
+    sta::with_output_to_variable text { report_arrival -digits 3 $pin }
+    set pattern [format {\(%s %s\) r (\S+):(\S+) f (\S+):(\S+)} $clock [string map {^ \\^} $symbol]]
+    if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
+        error "check-models: no arrival from ($clock $symbol) at [get_full_name $pin]"
+    }
+    set found {}
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+        if {$early ne "---"} {
+            lappend found [list $early $late]
+        }
+    }
+    if {![llength $found]} {
+        error "check-models: no arrival from ($clock $symbol) at [get_full_name $pin]"
+    }
+    return $found
+}
+
+# List the clock tree figures of one clock port
+# The models' clock tree paths were measured to hold arrivals without
+# derates, at every register and SRAM clock pin of the clock, falling-edge
+# flops and the tiles' registers included and clock gates left out, with
+# cell_rise from the rising edge at the port and cell_fall from the falling
+# one whatever edge a pin takes. So the derates come off here, after the
+# port figures.
+proc tree_figures {clock tile_names} {
+    if {[llength [all_registers -clock_pins -level_sensitive -clock $clock]]} {
+        error "check-models: latch enables on $clock, which no model was measured with"
+    }
+    set rising [all_registers -clock_pins -edge_triggered -rise_clock $clock]
+    set falling [all_registers -clock_pins -edge_triggered -fall_clock $clock]
+    set sinks [concat $rising $falling]
+    if {![llength $sinks]} {
+        error "check-models: no register or SRAM clock pin on $clock"
+    }
+    unset_timing_derate
+
+    # Count the pins inside the tiles and at the SRAMs
+    set in_tiles 0
+    set at_srams 0
+    foreach pin $sinks {
+        if {[lindex [split [get_full_name $pin] /] 0] in $tile_names} {
+            incr in_tiles
+        }
+        if {[get_property [$pin instance] ref_name] eq "fakeram_256x128"} {
+            incr at_srams
+        }
+    }
+    set lines [list [format "sinks %s %d rising %d falling %d tile %d sram %d" \
+        $clock [llength $sinks] [llength $rising] [llength $falling] $in_tiles $at_srams]]
+
+    # Find the earliest and latest arrival from each edge
+    set port [get_ports $clock]
+    foreach edge {rise fall} symbol {^ v} {
+        set start [lindex [edge_arrivals $port $clock $symbol] 0 0]
+        set first {}
+        set last {}
+        foreach pin $sinks {
+            foreach found [edge_arrivals $pin $clock $symbol] {
+                lassign $found early late
+                if {![llength $first] || $early < [lindex $first 0]} {
+                    set first [list $early $pin]
+                }
+                if {![llength $last] || $late > [lindex $last 0]} {
+                    set last [list $late $pin]
+                }
+            }
+        }
+        foreach kind {min max} found [list $first $last] {
+            lassign $found arrival pin
+            set slew [get_property $port slew_${kind}_$edge]
+            lappend lines [format "tree %s %s %s %.2f %.2f %s" $clock $kind $edge $slew \
+                [expr {$arrival - $start}] [get_full_name $pin]]
+        }
+    }
+    return $lines
+}
+
+# List the clock tree path tables of one pin of a model
+# Each line holds the slew index and the values, or - for a scalar.
+proc tree_tables {text pin} {
+    set pattern [string map [list PIN $pin] {\n\s*pin\s*\(\s*"?PIN"?\s*\)\s*\{}]
+    if {![regexp -indices $pattern $text found]} {
+        error "check-models: no pin $pin in the model"
+    }
+    set body [string range $text [lindex $found 1] end]
+    if {[regexp -indices {\n\s*(pin|bus)\s*\(} $body found]} {
+        set body [string range $body 0 [lindex $found 0]]
+    }
+    set starts [lmap found [regexp -all -indices -inline {timing\s*\(\s*\)\s*\{} $body] { lindex $found 0 }]
+    lappend starts [string length $body]
+    set lines {}
+    set kinds {}
+    foreach begin [lrange $starts 0 end-1] end [lrange $starts 1 end] {
+        set group [string range $body $begin [expr {$end - 1}]]
+        if {![regexp {timing_type\s*:\s*"?(min|max)_clock_tree_path"?\s*;} $group -> kind]} {
+            continue
+        }
+        if {$kind in $kinds} {
+            error "check-models: two ${kind}_clock_tree_path groups on $pin"
+        }
+        lappend kinds $kind
+        set tables 0
+        foreach edge {rise fall} {
+            set pattern [string map [list EDGE $edge] {cell_EDGE\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}}]
+            if {![regexp $pattern $group -> template table]} {
+                if {[regexp "cell_$edge" $group]} {
+                    error "check-models: cannot parse the cell_$edge table of ${kind}_clock_tree_path on $pin"
+                }
+                continue
+            }
+            set strings [regexp -all -inline {"([^"]*)"} [lindex [regexp -inline {values\s*\(([^)]*)\)} $table] 1]]
+            if {[llength $strings] != 2} {
+                error "check-models: cell_$edge of ${kind}_clock_tree_path on $pin is not a single row"
+            }
+            set values [lmap value [split [lindex $strings 1] ,] { string trim $value }]
+            set index {}
+            if {[regexp {index_1\s*\(\s*"([^"]*)"\s*\)} $table -> row]} {
+                set index [lmap value [split $row ,] { string trim $value }]
+            } elseif {$template ne "scalar"} {
+                set pattern [string map [list NAME $template] {lu_table_template\s*\(\s*"?NAME"?\s*\)\s*\{([^\}]*)\}}]
+                if {![regexp $pattern $text -> definition]} {
+                    error "check-models: no template $template for ${kind}_clock_tree_path on $pin"
+                }
+                if {![regexp {variable_1\s*:\s*input_net_transition\s*;} $definition] || [regexp {variable_2} $definition]
+                    || ![regexp {index_1\s*\(\s*"([^"]*)"\s*\)} $definition -> row]} {
+                    error "check-models: template $template is not a table over the input slew"
+                }
+                set index [lmap value [split $row ,] { string trim $value }]
+            }
+            foreach value [concat $index $values] {
+                if {![string is double -strict $value]} {
+                    error "check-models: cannot read $value in cell_$edge of ${kind}_clock_tree_path on $pin"
+                }
+            }
+            if {[llength $index] ? [llength $index] != [llength $values] : [llength $values] != 1} {
+                error "check-models: cell_$edge of ${kind}_clock_tree_path on $pin has [llength $values] values for [llength $index] slews"
+            }
+            set slews [expr {[llength $index] ? [join $index ,] : "-"}]
+            lappend lines "table $pin $kind $edge $slews [join $values ,]"
+            incr tables
+        }
+        if {!$tables} {
+            error "check-models: no delay table in ${kind}_clock_tree_path on $pin"
+        }
+    }
+    return $lines
 }
 
 # Read the same constraints on both sides
@@ -129,14 +285,22 @@ if {$side eq "flat"} {
     }
     read_constraints [readable [setting SDC_FILE]]
     puts "check-models: flat block at $corner with [llength $tiles] tiles"
-    set rows [port_figures $table]
+    set lines [port_figures]
 
     # Note the mean clock arrivals that the budgets count from
     set ::clock_tree_built 1
     foreach clock {clk fclk} {
         puts [format "check-models: flat at %s: mean %s arrival %.1f ps" $corner $clock [mean_clock_arrival $clock]]
     }
-    puts "check-models: flat at $corner: $rows arcs in $table"
+
+    # Measure the clock tree of clk, without derates from here on
+    set tree [tree_figures clk [lmap tile $tiles { get_full_name $tile }]]
+    lassign [lindex $tree 0] - - count - rising - falling - in_tiles - at_srams
+    puts "check-models: flat at $corner: clk reaches $count clock pins, $rising rising-edge and $falling falling-edge, $in_tiles in the tiles and $at_srams at SRAMs"
+    lappend lines {*}$tree
+
+    set rows [write_table $table $lines]
+    puts "check-models: flat at $corner: $rows arcs and [expr {[llength $tree] - 1}] clock tree figures in $table"
     exit 0
 }
 
@@ -190,8 +354,17 @@ if {$side eq "model"} {
     link_design ddp_model_check
     read_constraints [readable [setting SDC_FILE]]
     puts "check-models: model $model at $corner with [llength $names] port names"
-    set rows [port_figures $table]
-    puts "check-models: model at $corner: $rows arcs in $table"
+    set lines [port_figures]
+
+    # Read the clock tree paths of clk
+    set tree [tree_tables $text clk]
+    if {[llength $tree] < 4} {
+        puts "check-models: model at $corner: only [llength $tree] clock tree path tables on clk"
+    }
+    lappend lines {*}$tree
+
+    set rows [write_table $table $lines]
+    puts "check-models: model at $corner: $rows arcs and [llength $tree] clock tree path tables in $table"
     exit 0
 }
 
@@ -199,6 +372,9 @@ if {$side eq "model"} {
 proc read_table {path} {
     set ports {}
     set arcs {}
+    set sinks {}
+    set trees {}
+    set tables {}
     set ended 0
     set file [open [readable $path]]
     while {[gets $file line] >= 0} {
@@ -209,6 +385,12 @@ proc read_table {path} {
             dict set ports $port $direction
         } elseif {[regexp {^arc (\S+) (rise|fall) (setup|hold|output_max|output_min) (\S+) (-?[0-9]+\.[0-9]+) (\S+)$} $line -> port edge check clock figure pin]} {
             dict set arcs [list $port $edge $check $clock] [list $figure $pin]
+        } elseif {[regexp {^sinks (\S+) (\d+) rising (\d+) falling (\d+) tile (\d+) sram (\d+)$} $line -> clock count rising falling in_tiles at_srams]} {
+            dict set sinks $clock [list $count $rising $falling $in_tiles $at_srams]
+        } elseif {[regexp {^tree (\S+) (min|max) (rise|fall) (-?[0-9]+\.[0-9]+) (-?[0-9]+\.[0-9]+) (\S+)$} $line -> clock kind edge slew figure pin]} {
+            dict set trees [list $clock $kind $edge] [list $slew $figure $pin]
+        } elseif {[regexp {^table (\S+) (min|max) (rise|fall) (\S+) (\S+)$} $line -> pin kind edge slews values]} {
+            dict set tables [list $pin $kind $edge] [list [expr {$slews eq "-" ? {} : [split $slews ,]}] [split $values ,]]
         } elseif {[regexp {^end (\d+)$} $line -> count]} {
             if {$count != [dict size $arcs]} {
                 error "check-models: $path ends with $count arcs but holds [dict size $arcs]"
@@ -222,15 +404,35 @@ proc read_table {path} {
     if {!$ended} {
         error "check-models: $path has no end line"
     }
-    return [list $ports $arcs]
+    return [list $ports $arcs $sinks $trees $tables]
+}
+
+# Interpolate a table over the input slew, linearly beyond its ends
+proc interpolate {slews values slew} {
+    if {![llength $slews]} {
+        return [lindex $values 0]
+    }
+    if {[llength $slews] == 1} {
+        error "check-models: a table of one slew, $slews"
+    }
+    foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] {
+        if {$high <= $low} {
+            error "check-models: slew index $slews does not rise"
+        }
+    }
+    set last [expr {[llength $slews] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $slews $i+1]} {incr i} {}
+    lassign [lrange $slews $i $i+1] s0 s1
+    lassign [lrange $values $i $i+1] d0 d1
+    expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
 # Compare the two sides
 if {$side eq "compare"} {
     set limit [setting CHECK_LIMIT]
     set report [setting CHECK_REPORT]
-    lassign [read_table [setting FLAT_TABLE]] flat_ports flat_arcs
-    lassign [read_table [setting MODEL_TABLE]] model_ports model_arcs
+    lassign [read_table [setting FLAT_TABLE]] flat_ports flat_arcs flat_sinks flat_trees
+    lassign [read_table [setting MODEL_TABLE]] model_ports model_arcs - - model_tables
     set problems {}
 
     # Match the ports
@@ -278,6 +480,57 @@ if {$side eq "compare"} {
         }
         puts $out [format "%-22s %-4s %-10s %-5s %10.2f %10.2f %+8.2f  %s" $port $edge $check $clock $flat_figure $model_figure $diff $pin]
     }
+
+    # Match the clock tree paths of clk
+    # Each model table is read at the slew that the flat block sees at clk and
+    # compared with the block's arrivals from the same edge of clk without
+    # derates. The min tables take the earliest early arrival and the max
+    # tables the latest late one, over every register and SRAM clock pin on
+    # clk in the top and the tiles, whichever edge the pin takes.
+    set tree_problems {}
+    set tree_compared 0
+    if {![dict exists $flat_sinks clk]} {
+        lappend tree_problems "no clock pins of clk counted in the block"
+        set sinks_note "no clock pins counted"
+    } else {
+        lassign [dict get $flat_sinks clk] count rising falling in_tiles at_srams
+        set sinks_note "$count clock pins, $rising rising-edge and $falling falling-edge, $in_tiles in the tiles and $at_srams at SRAMs"
+    }
+    puts $out ""
+    puts $out "# clock tree paths of clk, in ps after the edge at the clk pin, without derates"
+    puts $out "# model: its table at the slew in the block; flat: earliest early (min) and latest late (max) arrival"
+    puts $out "# over $sinks_note"
+    puts $out [format "%-22s %-4s %10s %-5s %10s %10s %8s  %s" "clock tree path" edge slew clock flat model diff "flat pin"]
+    foreach kind {min max} {
+        if {![dict exists $model_tables [list clk $kind rise]] && ![dict exists $model_tables [list clk $kind fall]]} {
+            lappend tree_problems "no ${kind}_clock_tree_path on clk in the model"
+        }
+        foreach edge {rise fall} {
+            set key [list clk $kind $edge]
+            if {![dict exists $flat_trees $key]} {
+                lappend tree_problems "clock tree path $kind $edge of clk: no arrival in the block"
+                continue
+            }
+            lassign [dict get $flat_trees $key] slew flat_figure pin
+            if {![dict exists $model_tables $key]} {
+                puts $out [format "%-22s %-4s %10.2f %-5s %10.2f %10s %8s  %s" $kind $edge $slew clk $flat_figure none - $pin]
+                puts "check-models: $corner clock tree path $kind $edge: no table in the model, flat $flat_figure ps"
+                continue
+            }
+            lassign [dict get $model_tables $key] slews values
+            set model_figure [interpolate $slews $values $slew]
+            set diff [expr {$model_figure - $flat_figure}]
+            incr tree_compared
+            puts [format "check-models: %s clock tree path %s %s model %.2f ps, flat %.2f ps, difference %+.2f ps, at %.2f ps slew" \
+                $corner $kind $edge $model_figure $flat_figure $diff $slew]
+            puts $out [format "%-22s %-4s %10.2f %-5s %10.2f %10.2f %+8.2f  %s" $kind $edge $slew clk $flat_figure $model_figure $diff $pin]
+            if {abs($diff) > $limit} {
+                lappend tree_problems [format "clock tree path %s %s of clk: model %.2f, block %.2f, %+.2f ps" \
+                    $kind $edge $model_figure $flat_figure $diff]
+            }
+        }
+    }
+    set problems [concat $tree_problems $problems]
     close $out
     file rename -force $report.tmp $report
 
@@ -294,7 +547,7 @@ if {$side eq "compare"} {
         puts [format "check-models: %s worst arc %s %s %s against %s: block %.2f ps, model %.2f ps, difference %+.2f ps" \
             $corner $port $edge $check $clock $flat_figure $model_figure $diff]
     }
-    puts "check-models: $corner compared $compared arcs, table in $report"
+    puts "check-models: $corner compared $compared arcs and $tree_compared clock tree paths, table in $report"
     foreach problem [lrange $problems 0 19] {
         puts "check-models: $corner $problem"
     }
@@ -303,10 +556,10 @@ if {$side eq "compare"} {
     }
     if {[llength $problems]} {
         set plural [expr {[llength $problems] == 1 ? "" : "s"}]
-        puts "check-models: $corner fails, [llength $problems] problem$plural in $compared arcs"
+        puts "check-models: $corner fails, [llength $problems] problem$plural in $compared arcs and $tree_compared clock tree paths"
         exit 1
     }
-    puts "check-models: $corner passes, $compared arcs within $limit ps"
+    puts "check-models: $corner passes, $compared arcs and $tree_compared clock tree paths within $limit ps"
     exit 0
 }
 
