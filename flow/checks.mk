@@ -1,6 +1,6 @@
 # Checks beyond sign-off
 
-.PHONY: checks check-skew check-flat check-slvt check-xprop check-scan check-clock-slew
+.PHONY: checks check-skew clock-breakdown check-flat check-slvt check-xprop check-scan check-clock-slew
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECK_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -40,6 +40,13 @@ check-skew: | $(LIBS_SS)
 	$(call run_layout,scripts/clock_skew.tcl,$(CHECKS_BUILD)/skew/skew.log) \
 	$(call progress,check-skew,$(CHECKS_BUILD)/skew/skew.out)
 	@grep -q '^check-skew: PASS' $(CHECKS_BUILD)/skew/skew.out || { echo "check-skew: FAIL, see $(CHECKS_BUILD)/skew/skew.out"; exit 1; }
+
+# Clock arrivals by column, read from the list that check-skew writes
+clock-breakdown: | $(LIBS_SS)
+	@test -f $(CHECKS_BUILD)/skew/sinks.txt || { echo "clock-breakdown: run make check-skew first"; exit 1; }
+	$(call flat_env,func,$(LIBS_SS),) SKEW_REPORT=$(CHECKS_BUILD)/skew/sinks.txt \
+	$(call run_layout,scripts/clock_breakdown.tcl,$(CHECKS_BUILD)/skew/breakdown.log) \
+	$(call progress,clock-breakdown,$(CHECKS_BUILD)/skew/breakdown.out)
 
 # Flat setup and hold in both modes at the slow and fast corners
 check-flat: | $(LIBS_SS) $(LIBS_FF)

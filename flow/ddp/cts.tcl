@@ -104,16 +104,21 @@ foreach iterm [$clk_net getITerms] {
 }
 
 # Build the trunk
-# One buffer in the middle band over the clk pin, then a balanced binary
-# trunk whose leaves stand at the column centres. Each new net takes its
-# driver's name with _out, because a net and an instance of one name make
-# the SPEF reader take the net's nodes for the instance's pins.
+# One buffer on the lowest row at the clk pin, then a balanced binary trunk
+# in the middle band whose leaves stand at the column centres. With the root
+# in the middle band, the port's driver took 40 ps and gave a 100 ps slew
+# over the 72 um of wire up to it. Each new net takes its driver's name with
+# _out, because a net and an instance of one name make the SPEF reader take
+# the net's nodes for the instance's pins.
 set trunk_cell BUFx24_ASAP7_75t_L
 set leaf_cell BUFx16f_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set trunk_nets [list $clk_net]
 set trunk_insts {}
-set root [place_clock_buffer clk_trunk_root $trunk_cell $centre $middle_y]
+set clk_box [[$block findBTerm clk] getBBox]
+set lowest_row [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set root [place_clock_buffer clk_trunk_root $trunk_cell [um [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]] \
+  [expr {[um $lowest_row] + 0.1}]]
 set root_net [odb::dbNet_create $block clk_trunk_root_out]
 foreach iterm [$clk_net getITerms] {
   $iterm disconnect
@@ -214,9 +219,10 @@ puts "cts: trunk of [llength $trunk_insts] buffers on [llength $trunk_names] net
 # Build the local trees below the taps
 # The trunk is held while the tree builder runs from the clock ports, so
 # that it builds only below the taps and balances the gated branches with
-# the rest. The hold is lifted again for the pads.
+# the rest. The hold is lifted again for the pads. Without a skew limit the
+# builder spent skew on the feeders' paths and spread their sinks over 30 ps.
 hold_trunk 1
-clock_tree_synthesis -apply_ndr none \
+clock_tree_synthesis -apply_ndr none {*}[clock_tree_skew_options 10] \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 hold_trunk 0
 set_propagated_clock [all_clocks]
@@ -284,6 +290,9 @@ dict for {column sides} $sram_pins {
   }
 }
 estimate_parasitics -placement
+
+# Bring the leaves of the feeders' trees to their tiles
+even_leaves cts placement
 
 # Keep the trunk and pads as built
 # The repairs would otherwise resize and rebuffer a tree that is balanced

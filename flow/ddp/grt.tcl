@@ -20,11 +20,20 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # Route on the gcell grid
 global_route -congestion_report_file $reports/grt.congestion.rpt -verbose
 
-# Repair against the routed wires
+# Time against the routed wires
 estimate_parasitics -global_routing
 follow_tree
 set_propagated_clock [all_clocks]
 global_route -start_incremental
+
+# Balance the leaves again on the routed clock wires
+# The tree was balanced on estimates at M5, while the trunk and the upper
+# levels of the local trees now run on M6 and M7. The hold repair below then
+# sees the clock as it stays.
+balance_leaves grt global_routing
+even_leaves grt global_routing
+
+# Repair setup and hold
 repair_design
 repair_timing -setup -setup_margin 10
 set before [llength [$block getInsts]]
@@ -34,12 +43,6 @@ set_case_analysis 0 [get_ports scan_en]
 puts "grt: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 detailed_placement
 
-# Balance the leaves again on the routed clock wires
-# The tree was balanced on estimates at M5, while the trunk and the upper
-# levels of the local trees now run on M6 and M7. The repairs above may
-# also resize buffers of the local trees.
-balance_leaves grt global_routing
-detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt.congestion.rpt
 check_placement -verbose
 global_connect

@@ -175,17 +175,36 @@ proc tile_insertion {table kind slew} {
   expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
-# Early and late rising arrival and the slew at a pin, in ps
+# Early and late arrival and the slew at a pin, in ps
 # The arrival is read per corner from the report, and the slew is the worst
-# of all corners, which the property gives.
+# of all corners, which the property gives. A falling-edge register is timed
+# from the falling edge of the clock, as the skew check times it, since the
+# tree's falling edge comes later than its rising one.
 proc pin_arrival {iterm corner} {
   set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set pin [get_pins $name]
   set text [sta::with_output_to_variable report {report_arrival -scene $corner -digits 3 $pin}]
+  if {[regexp {^(SDFL|DFFL)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {\(\S+ v\) r \S+ f (-?[\d.]+):(-?[\d.]+)} $report -> early late]} {
+      error "tree: no falling arrival at $name at $corner"
+    }
+    set edge [falling_edge_time $corner]
+    return [list [expr {$early - $edge}] [expr {$late - $edge}] [get_property $pin slew_max_fall]]
+  }
   if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $report -> early late]} {
     error "tree: no rising arrival at $name at $corner"
   }
   list $early $late [get_property $pin slew_max_rise]
+}
+
+# Time of the falling edge of clk at its port, in ps
+proc falling_edge_time {corner} {
+  set port [get_ports clk]
+  set text [sta::with_output_to_variable report {report_arrival -scene $corner -digits 3 $port}]
+  if {![regexp {\(\S+ v\) r \S+ f (-?[\d.]+):} $report -> edge]} {
+    error "tree: no falling edge at the clk port at $corner"
+  }
+  return $edge
 }
 
 # Measure the trunk and both levels of the clk tree at each corner
@@ -370,3 +389,130 @@ proc balance_leaves {stage wires} {
   puts "tree: $stage: $count pads"
   return $count
 }
+
+# Nets of a feeder's tree that drive registers or SRAMs, with their sinks
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Mean arrival of a leaf's sinks, in ps
+proc leaf_mean {sinks corner} {
+  set sum 0.0
+  foreach iterm $sinks {
+    lassign [pin_arrival $iterm $corner] early late slew
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  expr {$sum / [llength $sinks]}
+}
+
+# Mean arrival that the leaves of each column aim at, in ps
+# It is the mean of the tile's earliest and latest register as its view
+# gives them at the slew on its clock pin.
+proc leaf_targets {corner} {
+  set table [tile_insertion_table [setting TILE_LIB]]
+  set targets {}
+  dict for {column parts} [tree_columns] {
+    lassign [pin_arrival [[dict get $parts tile] findITerm clk] $corner] early late slew
+    dict set targets $column [expr {($early + $late + [tile_insertion $table min $slew] + [tile_insertion $table max $slew]) / 2.0}]
+  }
+  return $targets
+}
+
+# Delay the early leaves of each feeder's tree to its tile
+# The tree builder left each feeder's sinks spread over 24 to 33 ps, against
+# 10 ps inside a tile, and the skew check adds the derates to the earliest
+# and the latest sink alike. A leaf whose sinks arrive, on average, more than 6 ps
+# ahead of the tile's mean gets a pad of its driver's size between its net
+# and its sinks, beside the driver. A pad that leaves the leaf further from
+# the tile than before is taken out again. Returns the number of pads kept.
+proc even_leaves {stage wires} {
+  set corner [lindex [lmap scene [sta::scenes] {$scene name}] 0]
+  set targets [leaf_targets $corner]
+  set count 0
+  hold_trunk 0
+
+  # Pad the early leaves
+  set pads {}
+  dict for {column parts} [tree_columns] {
+    set target [dict get $targets $column]
+    set tap [$::tree_block findInst clk_tap_$column]
+    foreach leaf [tree_leaves [[$tap findITerm Y] getNet]] {
+      lassign $leaf net sinks
+      set gap [expr {$target - [leaf_mean $sinks $corner]}]
+      if {$gap < 6.0} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master]} {
+        set master BUFx12f_ASAP7_75t_L
+      }
+      lassign [$driver getLocation] x y
+      set name clk_pad_leaf_${column}_${stage}_$count
+      set pad [place_clock_buffer $name $master [expr {double($x) / $::tree_dbu}] [expr {double($y) / $::tree_dbu}]]
+      set pad_net [odb::dbNet_create $::tree_block ${name}_out]
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $pad_net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $pad_net
+      }
+      lappend pads [list $pad $pad_net $net $sinks $target $gap]
+      incr count
+    }
+  }
+  estimate_parasitics -$wires
+
+  # Take out the pads that overshoot
+  set kept 0
+  foreach entry $pads {
+    lassign $entry pad pad_net net sinks target gap
+    set after [expr {$target - [leaf_mean $sinks $corner]}]
+    puts [format "tree: %s leaf %s, %d sinks, %.1f ps early, %.1f ps with a pad" $stage [$net getName] [llength $sinks] $gap $after]
+    if {abs($after) < abs($gap)} {
+      incr kept
+      continue
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+  }
+  global_connect
+  estimate_parasitics -$wires
+  hold_trunk 1
+  puts "tree: $stage: [llength $pads] leaves padded, $kept pads kept"
+  return $kept
+}
+

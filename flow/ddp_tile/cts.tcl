@@ -8,9 +8,11 @@ source flow/common/report.tcl
 open_stage place
 
 # Build the tree from the north clock pin
-# Large LVT buffers reach the registers in about 200 ps at SS, inside the
+# Large LVT buffers reach the registers in about 185 ps at SS, inside the
 # tile's share of 230 ps. The RVT buffers of the same sizes took about 240 ps.
-clock_tree_synthesis -max_skew 20 \
+# A skew limit of 20 ps, inside what the builder keeps back for routing, gave
+# eight levels and 200 ps for the same 7 ps of skew, so the limit is 30 ps.
+clock_tree_synthesis {*}[clock_tree_skew_options 30] \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Time the ports against the built tree
