@@ -111,26 +111,8 @@ proc tree_columns {} {
 # Clock pins behind a net, through the tree's buffers and gates
 proc tree_sinks {net} {
   set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
+  foreach leaf [tree_leaves $net] {
+    lappend sinks {*}[lindex $leaf 1]
   }
   return $sinks
 }
@@ -390,7 +372,8 @@ proc balance_leaves {stage wires} {
   return $count
 }
 
-# Nets of a feeder's tree that drive registers or SRAMs, with their sinks
+# Nets of a tree that drive registers or SRAMs, with their sinks
+# The walk passes through the tree's buffers and gates.
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
