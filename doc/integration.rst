@@ -38,14 +38,14 @@ registered next to the pins, behind one buffer each.
      - 54.684 um
 
 Offsets are pin centres, from the hand-off LEF of the layout signed off at
-commit ad792b5. The pin order file gives every signal pin of the macro in the same form.
+commit a4abcf8. The pin order file gives every signal pin of the macro in the same form.
 
 ``make check-pins`` reads the pins from the hand-off LEF and from the routed
 top's DEF (``build/ddp/final.def``). It fails where a west pin has no east twin
 on the same layer, at the same offset and with the same width, where two twins
 do not pair an output with an input, where the LEF lacks the M7 supply straps or
 an obstruction on M1 to M7, and where the LEF and the DEF disagree on any pin.
-On the layout signed off at commit ad792b5 it ends with:
+On the layout signed off at commit a4abcf8 it ends with:
 
 ::
 
@@ -160,14 +160,14 @@ the pins.
      - Mean arrival, ``clk``
      - Mean arrival, ``fclk``
    * - SS
-     - 323.2 ps
-     - 138.1 ps
+     - 343.4 ps
+     - 166.8 ps
    * - TT
-     - 245.0 ps
-     - 106.1 ps
+     - 263.6 ps
+     - 128.7 ps
    * - FF
-     - 200.8 ps
-     - 88.2 ps
+     - 217.9 ps
+     - 107.3 ps
 
 The setup and hold arcs already carry the 5% on-chip-variation derates and the
 SRAMs' 10%. The clock-to-output arcs are written without derates. Apply your
@@ -219,22 +219,22 @@ from the flat macro's arrivals without derates.
      - Difference
    * - SS
      - 1,318
-     - ``scan_out[19]`` fall, latest clock-to-output (``fclk``)
-     - 426.53 ps
-     - 427.14 ps
-     - +0.61 ps
+     - ``scan_out[4]`` fall, latest clock-to-output
+     - 608.64 ps
+     - 609.22 ps
+     - +0.58 ps
    * - TT
      - 1,318
-     - ``scan_out[10]`` fall, latest clock-to-output
-     - 544.40 ps
-     - 544.73 ps
-     - +0.33 ps
+     - ``scan_out[15]`` fall, latest clock-to-output
+     - 491.18 ps
+     - 491.83 ps
+     - +0.65 ps
    * - FF
      - 1,318
-     - ``scan_out[19]`` fall, latest clock-to-output (``fclk``)
-     - 230.33 ps
-     - 230.70 ps
-     - +0.37 ps
+     - ``ahb_hrdata[1]`` fall, latest clock-to-output (``fclk``)
+     - 220.20 ps
+     - 220.55 ps
+     - +0.35 ps
 
 ``make abutment`` times two macros abutted west to east from the hand-off
 models alone, with both ``clk`` pins on one clock, propagated: setup at SS and
@@ -249,19 +249,19 @@ hold at FF on every link between them.
      - Link
    * - Setup at SS, eastward
      - 66
-     - +487.8 ps
-     - ``east_data[21]`` to ``west_data[21]``
+     - +544.1 ps
+     - ``east_data[8]`` to ``west_data[8]``
    * - Setup at SS, westward
      - 1
-     - +538.2 ps
+     - +487.7 ps
      - ``west_credit`` to ``east_credit``
    * - Hold at FF, eastward
      - 66
-     - +104.2 ps
-     - ``east_data[40]`` to ``west_data[40]``
+     - +86.0 ps
+     - ``east_data[34]`` to ``west_data[34]``
    * - Hold at FF, westward
      - 1
-     - +103.0 ps
+     - +119.0 ps
      - ``west_credit`` to ``east_credit``
 
 The two 350 ps budgets of a link therefore close at the boundary, with the
@@ -278,10 +278,13 @@ limits of 590 ps insertion and 100 ps skew at the slow corner, OCV included
 the north band of the macro and is asynchronous to ``clk``, so it needs no
 balancing against it.
 
-The figures below were measured flat over both levels on the layout signed off
-at commit ad792b5, with the extracted parasitics of both levels and 5% OCV.
-Insertion is the latest late arrival at any flop or SRAM clock pin, counted from
-the ``clk`` pin, and skew is that less the earliest early arrival.
+The figures below were measured flat over both levels on the layout of
+release 1.2, with the extracted parasitics of both levels and the constraints'
+driving cell on ``clk``. Insertion is the latest late arrival at any flop or
+SRAM clock pin, counted from the ``clk`` pin and from the edge that clocks the
+pin, and skew is that less the earliest early arrival. With 5% OCV both grow
+by the derates on the whole path, and the columns without derates give the
+physical part.
 
 .. list-table::
    :header-rows: 1
@@ -290,18 +293,26 @@ the ``clk`` pin, and skew is that less the earliest early arrival.
      - Earliest arrival
      - Insertion
      - Skew
+     - Insertion, no derates
+     - Skew, no derates
    * - SS, 0.63 V, 100 C
-     - 359.8 ps
-     - 455.0 ps
-     - 95.2 ps
+     - 319.7 ps
+     - 392.6 ps
+     - 72.9 ps
+     - 373.9 ps
+     - 37.4 ps
    * - TT, 0.70 V, 25 C
-     - 259.4 ps
-     - 332.9 ps
-     - 73.5 ps
+     - 243.2 ps
+     - 299.9 ps
+     - 56.7 ps
+     - 285.6 ps
+     - 29.6 ps
    * - FF, 0.77 V, 0 C
-     - 201.4 ps
-     - 265.0 ps
-     - 63.6 ps
+     - 197.7 ps
+     - 247.4 ps
+     - 49.7 ps
+     - 235.6 ps
+     - 27.5 ps
 
 SS comes from ``make check-skew``. TT and FF come from the same target with the
 other corner's cell libraries in place of the slow ones:
@@ -311,9 +322,31 @@ other corner's cell libraries in place of the slow ones:
     make check-skew 'LIBS_SS=$(LIBS_TT)' CHECKS_BUILD=build/checks_TT
     make check-skew 'LIBS_SS=$(LIBS_FF)' CHECKS_BUILD=build/checks_FF
 
+Balance your tree to the ``clk`` pins against the clock tree paths of each
+corner's model. They hold the insertion without derates and without a driver,
+at the slew that you give at ``clk`` (the table below reads them at 0 ps), so
+apply your own derates to them as to the rest of your tree. ``make
+check-models`` compares them with the flat macro at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rising edge, min to max
+     - Falling edge, min to max
+   * - SS
+     - 306.3 to 358.5 ps
+     - 326.0 to 379.9 ps
+   * - TT
+     - 236.3 to 275.4 ps
+     - 249.8 to 289.4 ps
+   * - FF
+     - 196.3 to 228.5 ps
+     - 206.6 to 239.1 ps
+
 Each run lists every clock pin with its arrivals in ``skew/sinks.txt`` of its
-folder. Balance the chip's tree to the ``clk`` pins of the sixteen macros
-against the insertion that each corner's Liberty model gives.
+folder, and ``make clock-breakdown`` lists each column's arrivals at the tile
+pin, the tap, the feeder, the SRAMs and inside the tile.
 
 Resets and start-up
 -------------------
@@ -417,15 +450,15 @@ tile is allowed 0.5% and the top 1.5%.
      - Static IR drop
      - Limit
    * - Tile
-     - 0.267%
+     - 0.256%
      - 0.5%
    * - Top
-     - 1.12%
+     - 1.08%
      - 1.5%
 
-These are the sign-off figures of commit ad792b5. The same sign-off put the
-macro's power at 165.6 mW at TT in the workload, with each tile counted at its
-own run's 10.56 mW. The drop in the chip's grid down to the M7 straps comes
+These are the sign-off figures of commit a4abcf8. The same sign-off put the
+macro's power at 163.0 mW at TT in the workload, with each tile counted at its
+own run's 10.13 mW. The drop in the chip's grid down to the M7 straps comes
 out of the chip's budget.
 
 Modes and scan

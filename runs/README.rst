@@ -199,5 +199,26 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 8,128.9 um2 of cells
 
+   * - ``r13_clock``
+     - a4abcf8
+     - tile
+     - release sign-off
+     - +67.6 ps
+     - 0
+     - +11.9 ps
+     - 0
+     - 0
+     - 2,765.5 um2 of cells
+   * - ``r13_clock``
+     - a4abcf8
+     - top
+     - sign-off
+     - +98.2 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 8,194.7 um2 of cells
+
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
-from the routed layouts of run ``r12_tile_area``.
+from the routed layouts of run ``r13_clock``.
