@@ -151,7 +151,8 @@ Every arc counts from the clock edge at the macro's ``clk`` or ``fclk`` pin,
 and the clock insertion inside the macro is part of the arc. The port budgets
 of the macro's SDC count from the mean clock arrival at its registers instead,
 so a 350 ps input budget ends 350 ps after the mean arrival when measured at
-the pins.
+the pins. ``make check-models`` prints these means for the layout that it
+checks, and the table gives those of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -212,7 +212,7 @@ Each record gives the cause, the fix and the figures before and after.
    * - ``r13_clock``
      - a4abcf8
      - top
-     - sign-off
+     - release sign-off
      - +98.2 ps
      - 0
      - +6.1 ps

@@ -420,13 +420,13 @@ jobs):
 
 The top's run planted four faults and caught each (``faults 4 of 4``), the new
 ``model_insertion_shift`` among them, and compared the rebuilt LEF, pin order
-and three models with the committed ones (``rebuilt``). The project's checks
-in the same run all passed: ``check-skew`` (392.6 and 72.9 ps),
+and three models with the committed ones (``rebuilt``, 5 of 5). The project's
+checks in the same run all passed: ``check-skew`` (392.6 and 72.9 ps),
 ``check-flat`` (both modes), ``check-slvt`` (0.00% of 199,012 cells),
 ``check-xprop``, ``check-scan`` (20 chains), ``check-clock-slew`` (nothing to
 judge, since no SDC limits the slew on clock paths), ``check-models``,
-``check-pins``, ``check-outline`` and ``abutment``. The whole run took
-147 minutes.
+``check-pins``, ``check-outline`` and ``abutment``. The whole run took 147
+minutes.
 
 ``signoff run --release`` then ran on the same build, each level into a
 folder of its own (``--out``), the tile's while the top's record run was
@@ -435,8 +435,9 @@ still going:
 ::
 
     SIGNOFF PASS ddp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ddp: 32 passed; not applicable: frozen, antenna
 
-Its report says ``"release": true``. The tile's release run passed the lock
-(3 of 3) and the record (22 of 22) in 31 minutes. The top's release run was
-still going when this record was written. ``runs/signoff.csv`` comes from
-the record run.
+Both reports say ``"release": true``. The tile's run passed the lock (3 of 3)
+and the record (22 of 22) in 31 minutes. The top's passed the lock (3 of 3),
+rebuilt (5 of 5), faults (4 of 4), levels and the record (24 of 24) in 101
+minutes, with 10 jobs. ``runs/signoff.csv`` comes from the record run.
