@@ -8,6 +8,21 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS := 4
+
+# Speed grade
+# Empty for the released 1.0 GHz build. GRADE=1200 (or -1200) builds the
+# 1.2 GHz grade of the same RTL, outlines and pins: every level, model, view
+# and check gets a folder and a name with the suffix -1200, and the SDCs read
+# the grade from DDP_GRADE and set the core period to 1e6 / 1200 = 833 ps.
+GRADE :=
+GRADE_MHZ := $(patsubst -%,%,$(strip $(GRADE)))
+GRADE_SUFFIX := $(if $(GRADE_MHZ),-$(GRADE_MHZ))
+PERIOD_PS := $(if $(GRADE_MHZ),$(shell expr 1000000 / $(GRADE_MHZ)),1000)
+ifneq ($(GRADE_MHZ),)
+export DDP_GRADE := $(GRADE_SUFFIX)
+endif
+# Sign-off runs of the grade pick its names and folders by the same suffix
+SIGNOFF_DEFINES := $(if $(GRADE_MHZ),-D grade=$(GRADE_SUFFIX))
 PYTHON := python3
 HASH := scripts/hash_inputs
 

@@ -12,6 +12,23 @@ if {$ddp_mode ni {func shift}} {
 }
 set shift [expr {$ddp_mode eq "shift"}]
 
+# Speed grade
+# DDP_GRADE is empty, or unset, for the 1.0 GHz build, and -1200 for the
+# 1.2 GHz grade, whose core period is 1e6 / 1200 = 833 ps. The core period
+# sets clk in the functional mode and the bound on crossings and asynchronous
+# inputs; nothing else in these constraints changes with the grade.
+set ddp_grade ""
+if {[info exists ::env(DDP_GRADE)]} {
+  set ddp_grade [string trimleft $::env(DDP_GRADE) -]
+}
+if {$ddp_grade eq ""} {
+  set core_period 1000
+} elseif {[string is integer -strict $ddp_grade] && $ddp_grade > 0} {
+  set core_period [expr {1000000 / $ddp_grade}]
+} else {
+  error "ddp.sdc: DDP_GRADE $::env(DDP_GRADE) is not a frequency in MHz"
+}
+
 # Core clock
 # Synthesis alone reads a clock scaled by DDP_SYNTH_SCALE (0.88 from the
 # flow): it builds every adder as slow as its own estimate allows, and the scan
@@ -21,7 +38,7 @@ set synth_scale 1.0
 if {[info exists ::env(DDP_SYNTH_SCALE)]} {
   set synth_scale $::env(DDP_SYNTH_SCALE)
 }
-set clk_period [expr {$shift ? 10000 : 1000 * $synth_scale}]
+set clk_period [expr {$shift ? 10000 : $core_period * $synth_scale}]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Fabric clock
@@ -130,14 +147,14 @@ if {!$shift} {
 # checks have no meaning. Shift takes them alike, because scan_en keeps the
 # bypassed resets off every scan flop there and they reach only the
 # synchronizers.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n frst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n frst_n}]
 set_false_path -hold -from [get_ports {rst_n frst_n}]
 
 # Bound the crossings between clk and fclk
 # The clocks are asynchronous. Every crossing goes through a synchronizer or
 # a held word, so its delay is bounded at one core period, with no clock
 # latency counted, and its hold check is removed.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks fclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks fclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks fclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]

@@ -20,11 +20,27 @@ proc tile_ports {args} {
     return $found
 }
 
+# Speed grade
+# DDP_GRADE is empty, or unset, for the 1.0 GHz build, and -1200 for the
+# 1.2 GHz grade, whose core period is 1e6 / 1200 = 833 ps. Nothing else in
+# these constraints changes with the grade.
+set grade ""
+if {[info exists ::env(DDP_GRADE)]} {
+    set grade [string trimleft $::env(DDP_GRADE) -]
+}
+if {$grade eq ""} {
+    set core_period 1000
+} elseif {[string is integer -strict $grade] && $grade > 0} {
+    set core_period [expr {1000000 / $grade}]
+} else {
+    error "ddp_tile.sdc: DDP_GRADE $::env(DDP_GRADE) is not a frequency in MHz"
+}
+
 # Clock
 if {$mode eq "shift"} {
     set period 10000
 } else {
-    set period 1000
+    set period $core_period
 }
 create_clock -name clk -period $period [tile_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]

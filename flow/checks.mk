@@ -2,14 +2,14 @@
 
 .PHONY: checks check-skew clock-breakdown check-flat check-slvt check-xprop check-scan check-clock-slew
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Final views of both levels, which the command line can replace
-FLAT_TOP_NETLIST ?= $(BUILD)/ddp/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/ddp/final.spef
-FLAT_TILE_NETLIST ?= $(BUILD)/ddp_tile/final.v
-FLAT_TILE_SPEF ?= $(BUILD)/ddp_tile/final.spef
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
+FLAT_TILE_SPEF ?= $(TILE_BUILD)/final.spef
 FLAT_SDC ?= constraints/ddp.sdc
 TILE_CHECK_SDC ?= constraints/ddp_tile.sdc
 

@@ -15,7 +15,7 @@ check-floorplan-top: $(TOP_BUILD)/floorplan.odb
 
 # Early sign-off of the top on its synthesized netlist
 top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_VIEWS) $(TILE_ABSTRACT)/ddp_tile.lef
-	signoff run signoff/ddp.toml --early $(TOP_BUILD)/synth/synth.v
+	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) --early $(TOP_BUILD)/synth/synth.v
 
 # Testbench in four states, one run: make bench-four-state TEST=ahb
 TEST ?= workload
@@ -41,6 +41,6 @@ SIGNOFF_FLAGS :=
 .PHONY: signoff bench-four-state
 signoff: top-gds tile-abstract
 	$(MAKE) handoff
-	signoff run signoff/ddp_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/ddp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ddp_tile.toml $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks

@@ -3,7 +3,7 @@
 .PHONY: top-synth top-units top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-gds \
 	top-picture top-early top-signoff-design top-signoff-partial
 
-TOP_BUILD := $(BUILD)/ddp
+TOP_BUILD := $(BUILD)/ddp$(GRADE_SUFFIX)
 TOP_DESIGN ?= design.json
 TOP_SDC := constraints/ddp.sdc
 TOP_TCL := flow/ddp/setup.tcl
@@ -137,11 +137,11 @@ top-picture: $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
 # Sign-off checks that run before routing
 top-early: $(TOP_BUILD)/place.odb
-	signoff run signoff/ddp.toml --early $(TOP_BUILD)/place.def
+	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) --early $(TOP_BUILD)/place.def
 
 top-signoff-design:
-	signoff run signoff/ddp.toml --only lock,design
+	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) --only lock,design
 
 # Timing, electrical and clock checks on the routed top, short of a full run
 top-signoff-partial: $(TOP_BUILD)/final.gds
-	signoff run signoff/ddp.toml --only slack,electrical,clocks --out $(BUILD)/signoff_top_partial
+	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) --only slack,electrical,clocks --out $(BUILD)/signoff_top_partial$(GRADE_SUFFIX)

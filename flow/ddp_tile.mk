@@ -2,7 +2,7 @@
 
 .PHONY: tile-synth tile-units tile-area tile-picture tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile-equiv tile-early tile-signoff tile-signoff-design
 
-TILE_BUILD := $(BUILD)/ddp_tile
+TILE_BUILD := $(BUILD)/ddp_tile$(GRADE_SUFFIX)
 TILE_DESIGN ?= designs/ddp_tile.json
 TILE_SDC := constraints/ddp_tile.sdc
 TILE_FILES = $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN) files)
@@ -147,11 +147,11 @@ tile-equiv: $(TILE_EQUIV)/equiv.log
 
 # Sign-off checks that run before routing
 tile-early: $(TILE_BUILD)/place.odb
-	signoff run signoff/ddp_tile.toml --early $(TILE_BUILD)/place.def
+	signoff run signoff/ddp_tile.toml $(SIGNOFF_DEFINES) --early $(TILE_BUILD)/place.def
 
 # Whole sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/final.gds
-	signoff run signoff/ddp_tile.toml -j $(THREADS)
+	signoff run signoff/ddp_tile.toml $(SIGNOFF_DEFINES) -j $(THREADS)
 
 tile-signoff-design:
-	signoff run signoff/ddp_tile.toml --only lock,design
+	signoff run signoff/ddp_tile.toml $(SIGNOFF_DEFINES) --only lock,design

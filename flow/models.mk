@@ -2,7 +2,7 @@
 
 .PHONY: models check-models abutment
 
-MODELS_BUILD := $(BUILD)/models
+MODELS_BUILD := $(BUILD)/models$(GRADE_SUFFIX)
 MODEL_CORNERS := SS TT FF
 MODEL_LIBS := $(foreach corner,$(MODEL_CORNERS),$(MODELS_BUILD)/ddp_$(corner).lib)
 
@@ -19,9 +19,12 @@ endif
 # Flat macro in the functional mode at one corner, without drivers: $(call model_env,CORNER)
 model_env = $(call flat_env,func,$(LIBS_$(1)),) DDP_NO_DRIVERS=1
 
+# Library name of each corner's model, with the grade's frequency: ddp_SS, ddp_1200_SS
+model_library = ddp$(if $(GRADE_MHZ),_$(GRADE_MHZ))_$(1)
+
 # Write each corner's model in a session of its own
 # With several corners loaded, the fast view takes the slow clock-to-output.
-$(MODELS_BUILD)/stamps/models.sha: $(BUILD)/ddp/final.odb $(BUILD)/ddp_tile/final.odb FORCE
+$(MODELS_BUILD)/stamps/models.sha: $(TOP_BUILD)/final.odb $(TILE_BUILD)/final.odb FORCE
 	@$(HASH) $@ $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_SDC) $(CHECK_SRAM_LIB) \
 		scripts/write_model.tcl scripts/flat_design.tcl tools/tools.mk flow/models.mk
 
@@ -29,7 +32,7 @@ define model_rule
 $(MODELS_BUILD)/ddp_$(1).lib: $(MODELS_BUILD)/stamps/models.sha | $(LIBS_$(1))
 	@mkdir -p $(MODELS_BUILD)/logs
 	@echo "model of ddp at $(1), log in $(MODELS_BUILD)/logs/model_$(1).log"
-	$(call model_env,$(1)) MODEL_CORNER=$(1) MODEL_FILE=$$@ \
+	$(call model_env,$(1)) MODEL_CORNER=$(1) MODEL_LIBRARY=$(call model_library,$(1)) MODEL_FILE=$$@ \
 	$$(call run_layout,scripts/write_model.tcl,$(MODELS_BUILD)/logs/model_$(1).log) > /dev/null \
 		|| { tail -30 $(MODELS_BUILD)/logs/model_$(1).log; exit 1; }
 	@grep -E '^(model|flat):' $(MODELS_BUILD)/logs/model_$(1).log
@@ -77,7 +80,7 @@ check-models: $(foreach corner,$(MODEL_CORNERS),check-models-$(corner))
 	fi; \
 	echo "check-models: PASS $(MODEL_DIR) at $(MODEL_CORNERS), every arc and clk clock tree path within $(MODEL_LIMIT) ps of the flat block"
 
-# Two macros abutted west to east, from their models alone
+# Two macros abutted west to east, from their models alone, at the grade's period
 # Setup is timed at the slow corner and hold at the fast one.
 ABUTMENT_BUILD := $(CHECKS_BUILD)/abutment
 
@@ -86,7 +89,7 @@ abutment: $(call model_input,SS) $(call model_input,FF)
 	@status=0; \
 	for pair in SS:setup FF:hold; do \
 		corner=$${pair%%:*}; check=$${pair##*:}; \
-		ABUTMENT_CORNER=$$corner ABUTMENT_CHECK=$$check MODEL_FILE=$(MODEL_DIR)/ddp_$$corner.lib \
+		ABUTMENT_CORNER=$$corner ABUTMENT_CHECK=$$check ABUTMENT_PERIOD=$(PERIOD_PS) MODEL_FILE=$(MODEL_DIR)/ddp_$$corner.lib \
 		ABUTMENT_REPORT=$(ABUTMENT_BUILD)/links_$$corner.txt \
 		$(call run_layout,scripts/abutment.tcl,$(ABUTMENT_BUILD)/$$corner.log) \
 			2>&1 | tee $(ABUTMENT_BUILD)/$$corner.out | grep --line-buffered -E '^abutment:|Error|ERROR' || status=1; \

@@ -11,6 +11,7 @@ set corner [setting ABUTMENT_CORNER]
 set check [setting ABUTMENT_CHECK]
 set model [setting MODEL_FILE]
 set report [setting ABUTMENT_REPORT]
+set period [setting ABUTMENT_PERIOD]
 if {$check ni {setup hold}} {
     error "abutment: unknown check $check"
 }
@@ -40,10 +41,10 @@ link_design ddp_pair
 # edge at the same time. The clock is propagated all the same: an ideal clock
 # takes each model's own insertion off its arcs, the latest off the launch and
 # the earliest off the capture, which hides the spread of the macro's tree.
-# Period, margins and derates are the macro's SDC. The models' clock-to-output
+# Period (the grade's), margins and derates are the macro's SDC. The models' clock-to-output
 # arcs are written without derates and their setup and hold arcs with them, so
 # the cell derates reach only the launching arcs.
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -12,6 +12,6 @@ if {[llength $flat_trial]} {
 
 # Write this corner's model
 file mkdir [file dirname $model]
-write_timing_model -library_name ddp_$corner -cell_name $flat_top $model.tmp
+write_timing_model -library_name [flat_setting MODEL_LIBRARY] -cell_name $flat_top $model.tmp
 file rename -force $model.tmp $model
 puts "model: wrote $model at $corner, mode $flat_mode"

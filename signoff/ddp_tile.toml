@@ -1,22 +1,29 @@
 # Chambal-DDP tile partition
 include = "signoff/ddp_tile.limits.toml"
 design = "designs/ddp_tile.json"
+name = "ddp_tile$grade"
+
+# Speed grade: empty for the 1.0 GHz build; -D grade=-1200 signs off the
+# 1.2 GHz grade (make GRADE=1200), from its own build folder, with the core
+# period that the SDC takes from DDP_GRADE
+[vars]
+grade = ""
 
 [files]
-synth = "build/ddp_tile/synth/synth.v"
-def = "build/ddp_tile/final.def"
-gds = "build/ddp_tile/final.gds"
+synth = "build/ddp_tile$grade/synth/synth.v"
+def = "build/ddp_tile$grade/final.def"
+gds = "build/ddp_tile$grade/final.gds"
 
 # Modes: one SDC, chosen by DDP_MODE
 [[mode]]
 name = "func"
 sdc = ["constraints/ddp_tile.sdc"]
-vars = { DDP_MODE = "func" }
+vars = { DDP_MODE = "func", DDP_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ddp_tile.sdc"]
-vars = { DDP_MODE = "shift" }
+vars = { DDP_MODE = "shift", DDP_GRADE = "$grade" }
 
 # Port budgets, derived in the SDC from the top's floorplan
 [[timing.port]]

@@ -6,7 +6,8 @@ import re
 import sys
 import tempfile
 
-LEF = "build/handoff/ddp.lef"
+# The hand-off LEF of the build, by default the 1.0 GHz one
+LEF = sys.argv[1] if len(sys.argv) > 1 else "build/handoff/ddp.lef"
 PIN = "east_data[0]"
 TRACK = 0.048
 
