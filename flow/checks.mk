@@ -152,3 +152,32 @@ check-clock-slew: | $(LIBS_SS) $(LIBS_FF)
 	else \
 		echo "check-clock-slew: PASS"; \
 	fi
+
+# Setup endpoints by unit and path at the slow corner, with what SLVT cells
+# would buy on each class's worst path: make path-classes CLASS_LEVEL=tile
+# CLASS_STAGE=place (tile or top at place, cts or grt, or flat for the routed macro)
+CLASS_LEVEL ?= tile
+CLASS_STAGE ?= place
+CLASS_MARGIN ?= 60
+SLVT_LIBS_SS := $(foreach group,$(CELL_GROUPS),$(LIB_DIR)/$(group)_SLVT_SS.lib)
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+class_wires = $(if $(filter place,$(1)),ideal,$(if $(filter cts,$(1)),placement,global_routing))
+CLASS_REPORT := $(CHECKS_BUILD)/classes/$(CLASS_LEVEL)_$(CLASS_STAGE).txt
+
+ifeq ($(CLASS_STAGE),flat)
+class_env = $(call flat_env,func,$(LIBS_SS),)
+else ifeq ($(CLASS_LEVEL),top)
+class_env = CLASS_DB=$(TOP_BUILD)/$(CLASS_STAGE).odb LIB_FILES="$(LIBS_SS)" SDC_FILE=$(TOP_SDC) \
+	MACRO_LIB_FILES="$(CHECK_SRAM_LIB) $(TOP_TILE_LIB)" CLASS_WIRES=$(call class_wires,$(CLASS_STAGE))
+else
+class_env = CLASS_DB=$(TILE_BUILD)/$(CLASS_STAGE).odb LIB_FILES="$(LIBS_SS)" SDC_FILE=$(TILE_SDC) \
+	CLASS_WIRES=$(call class_wires,$(CLASS_STAGE))
+endif
+
+.PHONY: path-classes
+path-classes: | $(LIBS_SS) $(SLVT_LIBS_SS)
+	@mkdir -p $(CHECKS_BUILD)/classes
+	$(class_env) SLVT_LEF=$(SLVT_LEF) SLVT_LIB_FILES="$(SLVT_LIBS_SS)" CLASS_MARGIN=$(CLASS_MARGIN) CLASS_REPORT=$(CLASS_REPORT) \
+	$(call run_layout,scripts/path_classes.tcl,$(CHECKS_BUILD)/classes/$(CLASS_LEVEL)_$(CLASS_STAGE).log) \
+	$(call progress,path-classes,$(CHECKS_BUILD)/classes/$(CLASS_LEVEL)_$(CLASS_STAGE).out)
+	@cat $(CLASS_REPORT)
