@@ -199,43 +199,68 @@ No port arc starts or ends at an SRAM, so no port figure rests on the SRAM's
 single timing view.
 
 ``make check-models`` times each model in a wrapper and the flat macro with
-the same constraints: no driving cell, 4 fF loads, the same clock margins and
-each derate applied once, with both resets timed as inputs of their clocks.
-It fails on any arc that differs by more than 5 ps or exists on one side only.
-Each input gives a setup and a hold arc and each output a minimum and a
-maximum clock-to-output arc, for each edge. ``ahb_htrans[0]``, which the slave
-does not read, and the clock and test pins have no arc.
-The same target reads each clock tree path table of ``clk`` at the slew that
-the flat macro sees at ``clk``, and fails where it differs by more than 5 ps
-from the flat macro's arrivals without derates.
+the same constraints: no driving cell, the same clock margins and each derate
+applied once, with both resets timed as inputs of their clocks. Each input
+gives a setup and a hold arc and each output a minimum and a maximum
+clock-to-output arc, for each edge. ``ahb_htrans[0]``, which the slave does
+not read, and the clock and test pins have no arc.
+
+The check covers the slews and loads that the chip can present at the pins.
+Every input arc is compared at each pair of a slew at ``clk`` and ``fclk`` of
+0, 30 and 90 ps and a slew at the data pin of 0, 30 and 90 ps, and every
+output arc at each pair of the same clock slews and a load of 1, 4 and 16 fF.
+The check fails on any arc that differs by more than 5 ps at one of these nine
+points or exists on one side only. It also reads each clock tree path table
+of ``clk`` at the three clock slews, and fails where it differs by more than
+5 ps from the flat macro's arrivals without derates at that slew.
+
+The specification drives every input with a ``BUFx2`` and loads every output
+with 4 fF. At SS a ``BUFx2`` gives about 11 ps into a data pin alone
+(0.55 fF). Its rising slew reaches 30 ps at 3.4 fF of pin and wire and 90 ps
+at 12 fF, and that of an x1 inverter reaches 90 ps at 6 fF, so 90 ps allows a
+weaker driver or a longer wire than the specification's. A stronger driver
+only brings the slew closer to 0 ps. An abutted ``east_*`` output drives one
+``west_*`` pin of its neighbour and no wire, which 1 fF covers, and 16 fF
+allows four times the specification's load for a long wire to the fabric. If
+your slews or loads at the pins lie outside this range, run the check at
+yours, with as many loads as slews, for example ``make check-models
+MODEL_SLEWS='0 30 120' MODEL_LOADS='1 4 24'``.
+
+On the hand-off models and the routed layout of release 1.2 the check gives
+the figures below. Every clock tree path table lies within 0.02 ps of the flat
+macro at each clock slew.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Arcs compared
+     - Arcs compared at nine points
      - Worst arc
+     - Point
      - Flat macro
      - Model
      - Difference
    * - SS
      - 1,318
      - ``scan_out[4]`` fall, latest clock-to-output
-     - 608.64 ps
-     - 609.22 ps
-     - +0.58 ps
+     - 0 ps at ``clk``, 1 fF
+     - 598.70 ps
+     - 599.50 ps
+     - +0.80 ps
    * - TT
      - 1,318
      - ``scan_out[15]`` fall, latest clock-to-output
-     - 491.18 ps
-     - 491.83 ps
-     - +0.65 ps
+     - 90 ps at ``clk``, 1 fF
+     - 502.46 ps
+     - 503.22 ps
+     - +0.76 ps
    * - FF
      - 1,318
-     - ``ahb_hrdata[1]`` fall, latest clock-to-output (``fclk``)
-     - 220.20 ps
-     - 220.55 ps
-     - +0.35 ps
+     - ``load_ready`` rise, latest clock-to-output (``fclk``)
+     - 0 ps at ``fclk``, 1 fF
+     - 269.43 ps
+     - 269.83 ps
+     - +0.40 ps
 
 ``make abutment`` times two macros abutted west to east from the hand-off
 models alone, with both ``clk`` pins on one clock, propagated: setup at SS and

@@ -47,6 +47,15 @@ models: $(MODEL_LIBS)
 MODEL_CHECK := $(CHECKS_BUILD)/models
 MODEL_LIMIT := 5
 
+# Slews at the ports (ps) and loads on the outputs (fF), one load a slew
+# Each clock slew is timed with every data slew and the load beside it, which
+# gives every pair that an arc depends on, because no arc depends on both the
+# data slew and the load. The range is derived in the Chambal-DDP integration
+# notes, section Timing models.
+MODEL_SLEWS := 0 30 90
+MODEL_LOADS := 1 4 16
+model_points = CHECK_SLEWS="$(MODEL_SLEWS)" CHECK_LOADS="$(MODEL_LOADS)"
+
 define model_check_rule
 .PHONY: check-models-$(1)
 check-models-$(1): $(call model_input,$(1)) | $(LIBS_$(1))
@@ -54,10 +63,10 @@ check-models-$(1): $(call model_input,$(1)) | $(LIBS_$(1))
 	@rm -f $(MODEL_CHECK)/*_$(1).* $(MODEL_CHECK)/status_$(1)
 	@echo "check-models: $(1), $(MODEL_DIR)/ddp_$(1).lib against $(FLAT_TOP_NETLIST) with eight $(FLAT_TILE_NETLIST)"
 	@status=0; \
-	$(call model_env,$(1)) CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_TABLE=$(MODEL_CHECK)/flat_$(1).txt \
+	$(call model_env,$(1)) CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_TABLE=$(MODEL_CHECK)/flat_$(1).txt $(model_points) \
 	$$(call run_layout,scripts/check_models.tcl,$(MODEL_CHECK)/flat_$(1).log) \
 		2>&1 | tee $(MODEL_CHECK)/flat_$(1).out | grep --line-buffered -E '^check-models:|Error|ERROR' || status=1; \
-	CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_TABLE=$(MODEL_CHECK)/model_$(1).txt MODEL_FILE=$(MODEL_DIR)/ddp_$(1).lib \
+	CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_TABLE=$(MODEL_CHECK)/model_$(1).txt MODEL_FILE=$(MODEL_DIR)/ddp_$(1).lib $(model_points) \
 	MACRO_LIB_FILES=$(CHECK_SRAM_LIB) SDC_FILE=$(FLAT_SDC) \
 	$$(call run_layout,scripts/check_models.tcl,$(MODEL_CHECK)/model_$(1).log) \
 		2>&1 | tee $(MODEL_CHECK)/model_$(1).out | grep --line-buffered -E '^check-models:|Error|ERROR' || status=1; \
@@ -78,7 +87,7 @@ check-models: $(foreach corner,$(MODEL_CORNERS),check-models-$(corner))
 	if [ -n "$$failed" ]; then \
 		echo "check-models: FAIL at$$failed, see $(MODEL_CHECK)"; exit 1; \
 	fi; \
-	echo "check-models: PASS $(MODEL_DIR) at $(MODEL_CORNERS), every arc and clk clock tree path within $(MODEL_LIMIT) ps of the flat block"
+	echo "check-models: PASS $(MODEL_DIR) at $(MODEL_CORNERS), every arc at clock and data slews of $(MODEL_SLEWS) ps and loads of $(MODEL_LOADS) fF, and every clk clock tree path, within $(MODEL_LIMIT) ps of the flat block"
 
 # Two macros abutted west to east, from their models alone, at the grade's period
 # Setup is timed at the slow corner and hold at the fast one.

@@ -22,7 +22,13 @@ set corner [setting CHECK_CORNER]
 # startpoint. Every figure is a time at the pin after the launching edge at
 # the clock pin: the latest (setup) or earliest (hold) arrival that an input
 # may have, and the latest or earliest arrival at an output.
-proc worst_ends {ends check side} {
+# An input's start arrival is its input delay, which no slew or load moves,
+# so it is read from the path once and kept for the later points. In a flat
+# session the layout tool gives no path point an arrival from the 1,024th
+# path end on, and the check makes some 12,000.
+set arc_starts {}
+
+proc worst_ends {ends check side port edge} {
     set worst {}
     foreach end $ends {
         set clock [get_property $end ${side}_clock]
@@ -32,7 +38,11 @@ proc worst_ends {ends check side} {
         set clock [get_name $clock]
         set slack [get_property $end slack]
         if {$check in {setup hold}} {
-            set start [get_property [lindex [get_property $end points] 0] arrival]
+            set key [list $port $edge $check $clock]
+            if {![dict exists $::arc_starts $key]} {
+                dict set ::arc_starts $key [get_property [lindex [get_property $end points] 0] arrival]
+            }
+            set start [dict get $::arc_starts $key]
             set figure [expr {$check eq "setup" ? $start + $slack : $start - $slack}]
         } else {
             set figure [get_property $end arrival]
@@ -44,23 +54,70 @@ proc worst_ends {ends check side} {
     return $worst
 }
 
-# List the figures of every port
-proc port_figures {} {
+# List the ports by direction
+proc port_lines {} {
+    set lines {}
+    foreach direction {input output} ports [list [all_inputs] [all_outputs]] {
+        foreach port [lsort [lmap port $ports { get_full_name $port }]] {
+            lappend lines "port $port $direction"
+        }
+    }
+    return $lines
+}
+
+# Return the source ports of every clock
+proc clock_ports {} {
+    set ports {}
+    foreach clock [all_clocks] {
+        lappend ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+    }
+    return [lsort -unique $ports]
+}
+
+# Operating points of the check
+# Each point is a clock slew at clk and fclk, a slew at every other input and
+# a load on every output. No arc depends on both the data slew and the load,
+# so those two step together, and every clock slew meets every pair.
+proc check_points {} {
+    set slews [setting CHECK_SLEWS]
+    set loads [setting CHECK_LOADS]
+    foreach value [concat $slews $loads] {
+        if {![string is double -strict $value] || $value < 0} {
+            error "check-models: $value is no slew or load"
+        }
+    }
+    if {[llength $slews] != [llength $loads]} {
+        error "check-models: [llength $slews] slews against [llength $loads] loads"
+    }
+    set points {}
+    foreach clock_slew $slews {
+        foreach data_slew $slews load $loads {
+            lappend points [list $clock_slew/$data_slew/$load $clock_slew $data_slew $load]
+        }
+    }
+    return $points
+}
+
+# Drive and load the ports at one point
+proc apply_point {point} {
+    lassign $point - clock_slew data_slew load
+    set clocks [clock_ports]
+    set data [lmap port [all_inputs] { expr {[get_full_name $port] in $clocks ? [continue] : $port} }]
+    set_input_transition $clock_slew [get_ports $clocks]
+    set_input_transition $data_slew $data
+    set_load $load [all_outputs]
+}
+
+# List the figures of every port arc at the point applied
+# The inputs go first, so that the first point reads their start arrivals
+# from its earliest path ends.
+proc arc_lines {name} {
     set lines {}
     set inputs [lsort [lmap port [all_inputs] { get_full_name $port }]]
     set outputs [lsort [lmap port [all_outputs] { get_full_name $port }]]
-    foreach port $inputs {
-        lappend lines "port $port input"
-    }
-    foreach port $outputs {
-        lappend lines "port $port output"
-    }
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
-    }
+    set clocks [clock_ports]
     foreach port [concat $inputs $outputs] {
-        if {$port in $clock_ports} {
+        if {$port in $clocks} {
             continue
         }
         foreach edge {rise fall} {
@@ -71,12 +128,25 @@ proc port_figures {} {
             }
             foreach {check option delay side} $queries {
                 set ends [find_timing_paths $option [get_ports $port] -path_delay $delay -group_path_count 1]
-                dict for {clock found} [worst_ends $ends $check $side] {
+                dict for {clock found} [worst_ends $ends $check $side $port $edge] {
                     lassign $found slack figure pin
-                    lappend lines [format "arc %s %s %s %s %.2f %s" $port $edge $check $clock $figure $pin]
+                    lappend lines [format "arc %s %s %s %s %s %.2f %s" $port $edge $check $clock $name $figure $pin]
                 }
             }
         }
+    }
+    return $lines
+}
+
+# Time every point and list its arcs
+proc point_lines {where} {
+    set lines {}
+    foreach point [check_points] {
+        lassign $point name clock_slew data_slew load
+        apply_point $point
+        set arcs [arc_lines $name]
+        lappend lines "point $name clock $clock_slew data $data_slew load $load" {*}$arcs
+        puts "check-models: $where: [llength $arcs] arcs at clock slew $clock_slew ps, data slew $data_slew ps, load $load fF"
     }
     return $lines
 }
@@ -117,8 +187,8 @@ proc edge_arrivals {pin clock symbol} {
 # flops and the tiles' registers included and clock gates left out, with
 # cell_rise from the rising edge at the port and cell_fall from the falling
 # one whatever edge a pin takes. So the derates come off here, after the
-# port figures.
-proc tree_figures {clock tile_names} {
+# port figures. The arrivals are taken at each of the given slews at the port.
+proc tree_figures {clock tile_names slews} {
     if {[llength [all_registers -clock_pins -level_sensitive -clock $clock]]} {
         error "check-models: latch enables on $clock, which no model was measured with"
     }
@@ -144,28 +214,31 @@ proc tree_figures {clock tile_names} {
     set lines [list [format "sinks %s %d rising %d falling %d tile %d sram %d" \
         $clock [llength $sinks] [llength $rising] [llength $falling] $in_tiles $at_srams]]
 
-    # Find the earliest and latest arrival from each edge
+    # Find the earliest and latest arrival from each edge at each slew
     set port [get_ports $clock]
-    foreach edge {rise fall} symbol {^ v} {
-        set start [lindex [edge_arrivals $port $clock $symbol] 0 0]
-        set first {}
-        set last {}
-        foreach pin $sinks {
-            foreach found [edge_arrivals $pin $clock $symbol] {
-                lassign $found early late
-                if {![llength $first] || $early < [lindex $first 0]} {
-                    set first [list $early $pin]
-                }
-                if {![llength $last] || $late > [lindex $last 0]} {
-                    set last [list $late $pin]
+    foreach port_slew $slews {
+        set_input_transition $port_slew $port
+        foreach edge {rise fall} symbol {^ v} {
+            set start [lindex [edge_arrivals $port $clock $symbol] 0 0]
+            set first {}
+            set last {}
+            foreach pin $sinks {
+                foreach found [edge_arrivals $pin $clock $symbol] {
+                    lassign $found early late
+                    if {![llength $first] || $early < [lindex $first 0]} {
+                        set first [list $early $pin]
+                    }
+                    if {![llength $last] || $late > [lindex $last 0]} {
+                        set last [list $late $pin]
+                    }
                 }
             }
-        }
-        foreach kind {min max} found [list $first $last] {
-            lassign $found arrival pin
-            set slew [get_property $port slew_${kind}_$edge]
-            lappend lines [format "tree %s %s %s %.2f %.2f %s" $clock $kind $edge $slew \
-                [expr {$arrival - $start}] [get_full_name $pin]]
+            foreach kind {min max} found [list $first $last] {
+                lassign $found arrival pin
+                set slew [get_property $port slew_${kind}_$edge]
+                lappend lines [format "tree %s %s %s %.2f %.2f %s" $clock $kind $edge $slew \
+                    [expr {$arrival - $start}] [get_full_name $pin]]
+            }
         }
     }
     return $lines
@@ -285,22 +358,25 @@ if {$side eq "flat"} {
     }
     read_constraints [readable [setting SDC_FILE]]
     puts "check-models: flat block at $corner with [llength $tiles] tiles"
-    set lines [port_figures]
+    set lines [concat [port_lines] [point_lines "flat at $corner"]]
 
     # Note the mean clock arrivals that the budgets count from
+    # They are taken with no slew at the clock pins, as the models are written.
+    set_input_transition 0 [get_ports [clock_ports]]
     set ::clock_tree_built 1
     foreach clock {clk fclk} {
         puts [format "check-models: flat at %s: mean %s arrival %.1f ps" $corner $clock [mean_clock_arrival $clock]]
     }
 
     # Measure the clock tree of clk, without derates from here on
-    set tree [tree_figures clk [lmap tile $tiles { get_full_name $tile }]]
+    set clock_slews [lsort -unique -real [lmap point [check_points] { lindex $point 1 }]]
+    set tree [tree_figures clk [lmap tile $tiles { get_full_name $tile }] $clock_slews]
     lassign [lindex $tree 0] - - count - rising - falling - in_tiles - at_srams
     puts "check-models: flat at $corner: clk reaches $count clock pins, $rising rising-edge and $falling falling-edge, $in_tiles in the tiles and $at_srams at SRAMs"
     lappend lines {*}$tree
 
     set rows [write_table $table $lines]
-    puts "check-models: flat at $corner: $rows arcs and [expr {[llength $tree] - 1}] clock tree figures in $table"
+    puts "check-models: flat at $corner: $rows arc figures and [expr {[llength $tree] - 1}] clock tree figures in $table"
     exit 0
 }
 
@@ -354,7 +430,7 @@ if {$side eq "model"} {
     link_design ddp_model_check
     read_constraints [readable [setting SDC_FILE]]
     puts "check-models: model $model at $corner with [llength $names] port names"
-    set lines [port_figures]
+    set lines [concat [port_lines] [point_lines "model at $corner"]]
 
     # Read the clock tree paths of clk
     set tree [tree_tables $text clk]
@@ -364,13 +440,14 @@ if {$side eq "model"} {
     lappend lines {*}$tree
 
     set rows [write_table $table $lines]
-    puts "check-models: model at $corner: $rows arcs and [llength $tree] clock tree path tables in $table"
+    puts "check-models: model at $corner: $rows arc figures and [llength $tree] clock tree path tables in $table"
     exit 0
 }
 
 # Read one side's table
 proc read_table {path} {
     set ports {}
+    set points {}
     set arcs {}
     set sinks {}
     set trees {}
@@ -383,17 +460,22 @@ proc read_table {path} {
         }
         if {[regexp {^port (\S+) (input|output)$} $line -> port direction]} {
             dict set ports $port $direction
-        } elseif {[regexp {^arc (\S+) (rise|fall) (setup|hold|output_max|output_min) (\S+) (-?[0-9]+\.[0-9]+) (\S+)$} $line -> port edge check clock figure pin]} {
-            dict set arcs [list $port $edge $check $clock] [list $figure $pin]
+        } elseif {[regexp {^point (\S+) clock (\S+) data (\S+) load (\S+)$} $line -> name clock_slew data_slew load]} {
+            dict set points $name [list $clock_slew $data_slew $load]
+        } elseif {[regexp {^arc (\S+) (rise|fall) (setup|hold|output_max|output_min) (\S+) (\S+) (-?[0-9]+\.[0-9]+) (\S+)$} $line -> port edge check clock point figure pin]} {
+            if {![dict exists $points $point]} {
+                error "check-models: $path gives an arc at point $point before the point"
+            }
+            dict set arcs [list $port $edge $check $clock $point] [list $figure $pin]
         } elseif {[regexp {^sinks (\S+) (\d+) rising (\d+) falling (\d+) tile (\d+) sram (\d+)$} $line -> clock count rising falling in_tiles at_srams]} {
             dict set sinks $clock [list $count $rising $falling $in_tiles $at_srams]
         } elseif {[regexp {^tree (\S+) (min|max) (rise|fall) (-?[0-9]+\.[0-9]+) (-?[0-9]+\.[0-9]+) (\S+)$} $line -> clock kind edge slew figure pin]} {
-            dict set trees [list $clock $kind $edge] [list $slew $figure $pin]
+            dict set trees [list $clock $kind $edge $slew] [list $figure $pin]
         } elseif {[regexp {^table (\S+) (min|max) (rise|fall) (\S+) (\S+)$} $line -> pin kind edge slews values]} {
             dict set tables [list $pin $kind $edge] [list [expr {$slews eq "-" ? {} : [split $slews ,]}] [split $values ,]]
         } elseif {[regexp {^end (\d+)$} $line -> count]} {
             if {$count != [dict size $arcs]} {
-                error "check-models: $path ends with $count arcs but holds [dict size $arcs]"
+                error "check-models: $path ends with $count arc figures but holds [dict size $arcs]"
             }
             set ended 1
         } else {
@@ -404,7 +486,7 @@ proc read_table {path} {
     if {!$ended} {
         error "check-models: $path has no end line"
     }
-    return [list $ports $arcs $sinks $trees $tables]
+    return [list $ports $points $arcs $sinks $trees $tables]
 }
 
 # Interpolate a table over the input slew, linearly beyond its ends
@@ -427,12 +509,21 @@ proc interpolate {slews values slew} {
     expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
+# Describe a point by what an arc of the check depends on
+proc point_text {points name check} {
+    lassign [dict get $points $name] clock_slew data_slew load
+    if {$check in {setup hold}} {
+        return "clock slew $clock_slew ps, data slew $data_slew ps"
+    }
+    return "clock slew $clock_slew ps, load $load fF"
+}
+
 # Compare the two sides
 if {$side eq "compare"} {
     set limit [setting CHECK_LIMIT]
     set report [setting CHECK_REPORT]
-    lassign [read_table [setting FLAT_TABLE]] flat_ports flat_arcs flat_sinks flat_trees
-    lassign [read_table [setting MODEL_TABLE]] model_ports model_arcs - - model_tables
+    lassign [read_table [setting FLAT_TABLE]] flat_ports flat_points flat_arcs flat_sinks flat_trees
+    lassign [read_table [setting MODEL_TABLE]] model_ports model_points model_arcs - - model_tables
     set problems {}
 
     # Match the ports
@@ -449,39 +540,73 @@ if {$side eq "compare"} {
         }
     }
 
-    # Match the arcs
-    set keys [lsort -unique [concat [dict keys $flat_arcs] [dict keys $model_arcs]]]
+    # Match the points
+    set points [dict keys $flat_points]
+    if {![llength $points]} {
+        lappend problems "no point timed in the block"
+    }
+    dict for {name values} $flat_points {
+        if {![dict exists $model_points $name] || [dict get $model_points $name] ne $values} {
+            lappend problems "point $name is not timed alike in the model"
+        }
+    }
+    dict for {name values} $model_points {
+        if {![dict exists $flat_points $name]} {
+            lappend problems "point $name is timed in the model only"
+        }
+    }
+
+    # Match each arc at every point
+    set arcs [lsort -unique [lmap key [concat [dict keys $flat_arcs] [dict keys $model_arcs]] { lrange $key 0 3 }]]
     set out [open $report.tmp w]
     puts $out "# $corner, figures in ps after the launching edge at the clock pin"
     puts $out "# setup, hold: latest and earliest arrival that passes at an input"
     puts $out "# output_max, output_min: latest and earliest arrival at an output"
-    puts $out [format "%-22s %-4s %-10s %-5s %10s %10s %8s  %s" port edge check clock flat model diff "flat path end"]
+    puts $out "# point: slew at the clock pins (ps) / slew at the other inputs (ps) / load on the outputs (fF)"
+    puts $out [format "%-22s %-4s %-10s %-5s %-12s %10s %10s %8s  %s" port edge check clock point flat model diff "flat path end"]
     set compared 0
+    set figures 0
     set worst {}
-    foreach key $keys {
-        lassign $key port edge check clock
-        set in_flat [dict exists $flat_arcs $key]
-        set in_model [dict exists $model_arcs $key]
-        set flat_figure [expr {$in_flat ? [lindex [dict get $flat_arcs $key] 0] : "none"}]
-        set model_figure [expr {$in_model ? [lindex [dict get $model_arcs $key] 0] : "none"}]
-        set pin [expr {$in_flat ? [lindex [dict get $flat_arcs $key] 1] : "-"}]
-        if {!$in_flat || !$in_model} {
-            lappend problems "$port $edge $check against $clock only in the [expr {$in_flat ? {block} : {model}}]"
-            puts $out [format "%-22s %-4s %-10s %-5s %10s %10s %8s  %s" $port $edge $check $clock $flat_figure $model_figure missing $pin]
-            continue
+    set point_worst {}
+    foreach arc $arcs {
+        lassign $arc port edge check clock
+        set whole 1
+        foreach name $points {
+            set key [list {*}$arc $name]
+            set in_flat [dict exists $flat_arcs $key]
+            set in_model [dict exists $model_arcs $key]
+            set flat_figure [expr {$in_flat ? [lindex [dict get $flat_arcs $key] 0] : "none"}]
+            set model_figure [expr {$in_model ? [lindex [dict get $model_arcs $key] 0] : "none"}]
+            set pin [expr {$in_flat ? [lindex [dict get $flat_arcs $key] 1] : "-"}]
+            set where [point_text $flat_points $name $check]
+            if {!$in_flat || !$in_model} {
+                set found [expr {$in_flat ? "only in the block" : ($in_model ? "only in the model" : "on neither side")}]
+                lappend problems "$port $edge $check against $clock at $where $found"
+                puts $out [format "%-22s %-4s %-10s %-5s %-12s %10s %10s %8s  %s" $port $edge $check $clock $name $flat_figure $model_figure missing $pin]
+                set whole 0
+                continue
+            }
+            incr figures
+            set diff [expr {$model_figure - $flat_figure}]
+            set found [list $port $edge $check $clock $name $flat_figure $model_figure $diff]
+            if {![llength $worst] || abs($diff) > abs([lindex $worst end])} {
+                set worst $found
+            }
+            if {![dict exists $point_worst $name] || abs($diff) > abs([lindex [dict get $point_worst $name] end])} {
+                dict set point_worst $name $found
+            }
+            if {abs($diff) > $limit} {
+                lappend problems [format "%s %s %s against %s at %s: model %.2f, block %.2f, %+.2f ps" \
+                    $port $edge $check $clock $where $model_figure $flat_figure $diff]
+            }
+            puts $out [format "%-22s %-4s %-10s %-5s %-12s %10.2f %10.2f %+8.2f  %s" $port $edge $check $clock $name $flat_figure $model_figure $diff $pin]
         }
-        incr compared
-        set diff [expr {$model_figure - $flat_figure}]
-        if {![llength $worst] || abs($diff) > abs([lindex $worst end])} {
-            set worst [list $port $edge $check $clock $flat_figure $model_figure $diff]
+        if {$whole} {
+            incr compared
         }
-        if {abs($diff) > $limit} {
-            lappend problems [format "%s %s %s against %s: model %.2f, block %.2f, %+.2f ps" $port $edge $check $clock $model_figure $flat_figure $diff]
-        }
-        puts $out [format "%-22s %-4s %-10s %-5s %10.2f %10.2f %+8.2f  %s" $port $edge $check $clock $flat_figure $model_figure $diff $pin]
     }
 
-    # Match the clock tree paths of clk
+    # Match the clock tree paths of clk at each clock slew
     # Each model table is read at the slew that the flat block sees at clk and
     # compared with the block's arrivals from the same edge of clk without
     # derates. The min tables take the earliest early arrival and the max
@@ -489,6 +614,7 @@ if {$side eq "compare"} {
     # clk in the top and the tiles, whichever edge the pin takes.
     set tree_problems {}
     set tree_compared 0
+    set clock_slews [lsort -unique -real [lmap values [dict values $flat_points] { lindex $values 0 }]]
     if {![dict exists $flat_sinks clk]} {
         lappend tree_problems "no clock pins of clk counted in the block"
         set sinks_note "no clock pins counted"
@@ -506,27 +632,37 @@ if {$side eq "compare"} {
             lappend tree_problems "no ${kind}_clock_tree_path on clk in the model"
         }
         foreach edge {rise fall} {
-            set key [list clk $kind $edge]
-            if {![dict exists $flat_trees $key]} {
-                lappend tree_problems "clock tree path $kind $edge of clk: no arrival in the block"
-                continue
+            set tree_worst {}
+            foreach port_slew $clock_slews {
+                set slew [format %.2f $port_slew]
+                set key [list clk $kind $edge $slew]
+                if {![dict exists $flat_trees $key]} {
+                    lappend tree_problems "clock tree path $kind $edge of clk: no arrival in the block at $slew ps slew"
+                    continue
+                }
+                lassign [dict get $flat_trees $key] flat_figure pin
+                if {![dict exists $model_tables [list clk $kind $edge]]} {
+                    puts $out [format "%-22s %-4s %10.2f %-5s %10.2f %10s %8s  %s" $kind $edge $slew clk $flat_figure none - $pin]
+                    puts "check-models: $corner clock tree path $kind $edge: no table in the model, flat $flat_figure ps at $slew ps slew"
+                    continue
+                }
+                lassign [dict get $model_tables [list clk $kind $edge]] slews values
+                set model_figure [interpolate $slews $values $slew]
+                set diff [expr {$model_figure - $flat_figure}]
+                incr tree_compared
+                puts $out [format "%-22s %-4s %10.2f %-5s %10.2f %10.2f %+8.2f  %s" $kind $edge $slew clk $flat_figure $model_figure $diff $pin]
+                if {![llength $tree_worst] || abs($diff) > abs([lindex $tree_worst end])} {
+                    set tree_worst [list $port_slew $model_figure $flat_figure $diff]
+                }
+                if {abs($diff) > $limit} {
+                    lappend tree_problems [format "clock tree path %s %s of clk: model %.2f, block %.2f, %+.2f ps, at %s ps slew" \
+                        $kind $edge $model_figure $flat_figure $diff $slew]
+                }
             }
-            lassign [dict get $flat_trees $key] slew flat_figure pin
-            if {![dict exists $model_tables $key]} {
-                puts $out [format "%-22s %-4s %10.2f %-5s %10.2f %10s %8s  %s" $kind $edge $slew clk $flat_figure none - $pin]
-                puts "check-models: $corner clock tree path $kind $edge: no table in the model, flat $flat_figure ps"
-                continue
-            }
-            lassign [dict get $model_tables $key] slews values
-            set model_figure [interpolate $slews $values $slew]
-            set diff [expr {$model_figure - $flat_figure}]
-            incr tree_compared
-            puts [format "check-models: %s clock tree path %s %s model %.2f ps, flat %.2f ps, difference %+.2f ps, at %.2f ps slew" \
-                $corner $kind $edge $model_figure $flat_figure $diff $slew]
-            puts $out [format "%-22s %-4s %10.2f %-5s %10.2f %10.2f %+8.2f  %s" $kind $edge $slew clk $flat_figure $model_figure $diff $pin]
-            if {abs($diff) > $limit} {
-                lappend tree_problems [format "clock tree path %s %s of clk: model %.2f, block %.2f, %+.2f ps" \
-                    $kind $edge $model_figure $flat_figure $diff]
+            if {[llength $tree_worst]} {
+                lassign $tree_worst slew model_figure flat_figure diff
+                puts [format "check-models: %s clock tree path %s %s at %s ps slew: worst %+.2f ps at %s ps, model %.2f ps, flat %.2f ps" \
+                    $corner $kind $edge [join $clock_slews ", "] $diff $slew $model_figure $flat_figure]
             }
         }
     }
@@ -535,19 +671,31 @@ if {$side eq "compare"} {
     file rename -force $report.tmp $report
 
     # List the ports that neither side times
-    set timed [lsort -unique [lmap key $keys { lindex $key 0 }]]
+    set timed [lsort -unique [lmap arc $arcs { lindex $arc 0 }]]
     set untimed [lmap port [lsort [dict keys $flat_ports]] { expr {$port in $timed ? [continue] : $port} }]
     puts "check-models: $corner ports without an arc on either side: [join $untimed {, }]"
 
-    # Give the corner's verdict
-    if {!$compared} {
+    # Give the worst arc of each point and of the corner
+    foreach name $points {
+        if {![dict exists $point_worst $name]} {
+            continue
+        }
+        lassign [dict get $flat_points $name] clock_slew data_slew load
+        lassign [dict get $point_worst $name] port edge check clock - flat_figure model_figure diff
+        puts [format "check-models: %s at clock slew %s ps, data slew %s ps, load %s fF: worst %+.2f ps, %s %s %s against %s" \
+            $corner $clock_slew $data_slew $load $diff $port $edge $check $clock]
+    }
+    if {!$figures} {
         lappend problems "no arc compared"
     } else {
-        lassign $worst port edge check clock flat_figure model_figure diff
-        puts [format "check-models: %s worst arc %s %s %s against %s: block %.2f ps, model %.2f ps, difference %+.2f ps" \
-            $corner $port $edge $check $clock $flat_figure $model_figure $diff]
+        lassign $worst port edge check clock name flat_figure model_figure diff
+        puts [format "check-models: %s worst arc %s %s %s against %s at %s: block %.2f ps, model %.2f ps, difference %+.2f ps" \
+            $corner $port $edge $check $clock [point_text $flat_points $name $check] $flat_figure $model_figure $diff]
     }
-    puts "check-models: $corner compared $compared arcs and $tree_compared clock tree paths, table in $report"
+
+    # Give the corner's verdict
+    set scope "$compared arcs at [llength $points] points ($figures figures) and $tree_compared clock tree path figures"
+    puts "check-models: $corner compared $scope, table in $report"
     foreach problem [lrange $problems 0 19] {
         puts "check-models: $corner $problem"
     }
@@ -556,10 +704,10 @@ if {$side eq "compare"} {
     }
     if {[llength $problems]} {
         set plural [expr {[llength $problems] == 1 ? "" : "s"}]
-        puts "check-models: $corner fails, [llength $problems] problem$plural in $compared arcs and $tree_compared clock tree paths"
+        puts "check-models: $corner fails, [llength $problems] problem$plural in $scope"
         exit 1
     }
-    puts "check-models: $corner passes, $compared arcs and $tree_compared clock tree paths within $limit ps"
+    puts "check-models: $corner passes, $scope within $limit ps"
     exit 0
 }
 
