@@ -38,6 +38,11 @@ bench-four-state:
 SIGNOFF_JOBS := 14
 SIGNOFF_FLAGS :=
 
+# The grade's sign-off runs the workload for power with clk at its period
+ifneq ($(GRADE_MHZ),)
+SIGNOFF_DEFINES += -D bench_period_ns=$(shell awk 'BEGIN { printf "%g", $(PERIOD_PS) / 1000 }')
+endif
+
 .PHONY: signoff bench-four-state
 signoff: top-gds tile-abstract
 	$(MAKE) handoff

@@ -3,11 +3,13 @@ include = "signoff/ddp_tile.limits.toml"
 design = "designs/ddp_tile.json"
 name = "ddp_tile$grade"
 
-# Speed grade: empty for the 1.0 GHz build; -D grade=-1200 signs off the
-# 1.2 GHz grade (make GRADE=1200), from its own build folder, with the core
-# period that the SDC takes from DDP_GRADE
+# Speed grade: empty for the 1.0 GHz build; -D grade=-1200 -D
+# bench_period_ns=0.833 signs off the 1.2 GHz grade (make GRADE=1200), from
+# its own build folder, with the core period that the SDC takes from DDP_GRADE
+# and the workload's clock at that period
 [vars]
 grade = ""
+bench_period_ns = "1.0"
 
 [files]
 synth = "build/ddp_tile$grade/synth/synth.v"
@@ -24,6 +26,10 @@ vars = { DDP_MODE = "func", DDP_GRADE = "$grade" }
 name = "shift"
 sdc = ["constraints/ddp_tile.sdc"]
 vars = { DDP_MODE = "shift", DDP_GRADE = "$grade" }
+
+# Workload for power, with clk at the grade's period
+[power]
+workload = "+test=workload +period_ns=$bench_period_ns"
 
 # Port budgets, derived in the SDC from the top's floorplan
 [[timing.port]]
