@@ -1,6 +1,6 @@
 # Top level stages
 
-.PHONY: top-synth top-units top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-gds \
+.PHONY: top-synth top-units top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds \
 	top-picture top-early top-signoff-design top-signoff-partial
 
 TOP_BUILD := $(BUILD)/ddp$(GRADE_SUFFIX)
@@ -82,7 +82,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 	@echo "stage $(1) of ddp, log in $(TOP_BUILD)/logs/$(1).log"
 	$(TOP_ENV) $(3) $$(call run_layout,flow/ddp/$(1).tcl,$(TOP_BUILD)/logs/$(1).log) > /dev/null \
 		|| { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan|place|cts|grt|route|final|tree|report|check|ddp):' $(TOP_BUILD)/logs/$(1).log
+	@grep -E '^(floorplan|scan|place|cts|grt|route|eco|final|tree|report|check|ddp):' $(TOP_BUILD)/logs/$(1).log
 
 top-$(1): $(TOP_BUILD)/$(1).odb
 endef
@@ -99,7 +99,8 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/pdn.odb,TILE_NETLIST=$(TOP_TILE_NETLI
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/grt.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/route.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/eco.odb,$(TOP_BACK_ENV),$(TOP_BACK_FILES)))
 
 # GDS from the kit's cells and the tile's own GDS
 # The platform ships no layout of the SRAM, which stays an empty cell.

@@ -1,7 +1,7 @@
 # ddp fill and final views
 
 source [file dirname [info script]]/setup.tcl
-load_stage route
+load_stage eco
 source [file dirname [info script]]/tree.tcl
 source flow/common/report.tcl
 source flow/common/checks.tcl
