@@ -11,6 +11,15 @@ CORNER_MODEL = "ddp_SS.lib"
 
 def shift_arc(arguments, script, pin, wanted, arc):
     """Copy the models and move the one arc of PIN that WANTED picks by 10 ps."""
+    def shifted(values):
+        return re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group()) + SHIFT_PS:.2f}", values)
+
+    change_arc(arguments, script, pin, wanted, arc, shifted)
+    print(f"model fault: {pin} {arc} {SHIFT_PS:.0f} ps late in {CORNER_MODEL}")
+
+
+def change_arc(arguments, script, pin, wanted, arc, change):
+    """Copy the models and apply CHANGE to the values of both delay tables of the one arc of PIN that WANTED picks."""
     if len(arguments) != 3:
         sys.exit(f"usage: {script} SOURCE_FOLDER TARGET_FOLDER")
     source, target = (pathlib.Path(argument) for argument in arguments[1:])
@@ -38,16 +47,11 @@ def shift_arc(arguments, script, pin, wanted, arc):
     if len(found) != 1:
         sys.exit(f"model fault: {len(found)} {arc} arcs on {pin}, not 1")
 
-    # Move its delay tables, and only those, by the shift
-    def shifted(match):
-        numbers = re.sub(r"-?\d+(?:\.\d+)?",
-                         lambda number: f"{float(number.group()) + SHIFT_PS:.2f}", match.group(2))
-        return match.group(1) + numbers + match.group(3)
-
+    # Change its delay tables, and only those
     group, count = re.subn(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)(\);)",
-                           shifted, groups[found[0]], flags=re.S)
+                           lambda match: match.group(1) + change(match.group(2)) + match.group(3),
+                           groups[found[0]], flags=re.S)
     if count != 2:
         sys.exit(f"model fault: {count} delay tables in the {arc} arc, not 2")
     groups[found[0]] = group
     path.write_text(text[:start] + "      timing() {".join(groups) + text[end:])
-    print(f"model fault: {pin} {arc} {SHIFT_PS:.0f} ps late in {path}")
