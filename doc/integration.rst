@@ -620,6 +620,105 @@ chip's floorplan can start from the repository. Each begins with a line that
 names its generator. ``make handoff-commit`` copies them from the build, and
 sign-off checks that the committed copies equal the built ones.
 
+The 1.2 GHz grade
+-----------------
+
+The macro also comes in a 1.2 GHz grade, built from the same RTL, outlines,
+floorplans, pins, power grid and clock structure with ``clk`` at 833 ps
+(``make ... GRADE=1200``). Everything else in the constraints is as above:
+``fclk`` at 500 MHz, scan shift at 100 MHz, the same port budgets in ps, and
+the bound on the resets and the crossings at one core period, 833 ps. Both
+grades have the same pins, so the grade's LEF and pin order equal the
+1.0 GHz ones but for their header line, and it can replace the 1.0 GHz macro
+in a floorplan without change.
+
+Its views carry the suffix ``-1200``: ``ddp-1200.gds``, ``ddp-1200.lef``,
+``ddp-1200_SS.lib`` (library ``ddp_1200_SS``), ``ddp-1200.v``,
+``ddp-1200.spef``, ``ddp_tile-1200.spef``, ``ddp-1200_func.sdc``,
+``ddp-1200_shift.sdc`` and ``ddp-1200_pins.txt``. The cell in every model is
+still ``ddp``, so load one grade's models at a time. The models give ``clk`` a
+minimum period of 787.4 ps at SS, 557.2 ps at TT and 448.6 ps at FF, and
+``make check-models GRADE=1200`` holds them to the flat macro over the same
+slews and loads as the 1.0 GHz ones (worst +0.81 ps at SS, +0.38 ps at TT,
++0.38 ps at FF).
+
+The grade's clock, flat over both levels (``make check-skew GRADE=1200`` and
+its TT and FF variants as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Insertion, no derates
+     - Skew, no derates
+     - Mean arrival, ``clk``
+     - Mean arrival, ``fclk``
+   * - SS
+     - 393.5 ps
+     - 82.5 ps
+     - 374.8 ps
+     - 47.4 ps
+     - 335.8 ps
+     - 170.0 ps
+   * - TT
+     - 300.6 ps
+     - 64.0 ps
+     - 286.3 ps
+     - 37.2 ps
+     - 257.8 ps
+     - 131.6 ps
+   * - FF
+     - 248.0 ps
+     - 55.2 ps
+     - 236.2 ps
+     - 33.3 ps
+     - 213.3 ps
+     - 110.2 ps
+
+The models' clock tree paths of ``clk`` at 0 ps of slew are 294.4 to
+359.0 ps (rising edge) and 317.4 to 380.0 ps (falling edge) at SS, 227.8 to
+275.9 ps and 242.4 to 291.4 ps at TT, and 189.7 to 229.0 ps and 200.3 to
+241.7 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.2 GHz grade
+   * - Setup at SS, flat over both levels
+     - +55.3 ps
+     - +45.6 ps
+   * - Hold at FF, flat over both levels
+     - +9.8 ps
+     - +10.9 ps
+   * - Hold at FF, top and tile sign-off
+     - +6.1 ps and +11.9 ps
+     - +11.0 ps and +13.3 ps
+   * - Power at TT in the workload, SRAMs at 1.5 mW each
+     - 163.0 mW
+     - 190.7 mW
+   * - Leakage at TT, top and one tile
+     - 2.080 and 0.004 mW
+     - 2.081 and 0.005 mW
+   * - Static IR drop, top and tile
+     - 1.08% and 0.256%
+     - 1.30% and 0.327%
+   * - SLVT share of the macro's cells
+     - 0.00% of 199,012
+     - 0.00% of 204,105
+   * - Hold buffers, top and tile
+     - 3,225 and 1,176
+     - 3,259 and 1,330
+
+Neither grade uses SLVT cells: the grade's synthesis at 833 ps builds the
+critical adders and the divider fast enough in RVT and LVT cells. Its hold
+margin at FF is that of the 1.0 GHz macro, since hold does not depend on the
+period, and the abutted stream links close with +82.6 ps of hold at FF and
++370.9 ps of setup at SS (``make abutment GRADE=1200``).
+
 What rests on estimates
 -----------------------
 

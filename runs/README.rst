@@ -219,6 +219,38 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 8,194.7 um2 of cells
+   * - ``r14_grade``
+     - 8d2d542
+     - tile, 1.2 GHz grade
+     - sign-off
+     - +52.7 ps
+     - 0
+     - +13.3 ps
+     - 0
+     - 0
+     - 2,808.1 um2 of cells
+   * - ``r14_grade``
+     - 8d2d542
+     - top, 1.2 GHz grade
+     - sign-off, routing failed
+     - +55.9 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 3 (Rect Only, M7)
+     - 8,358.4 um2 of cells
+   * - ``r14_grade``
+     - c0b2586
+     - top, 1.2 GHz grade
+     - sign-off
+     - +55.9 ps
+     - 0
+     - +11.0 ps
+     - 0
+     - 0
+     - 8,358.4 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
-from the routed layouts of run ``r13_clock``.
+from the routed layouts of run ``r13_clock``, and ``ddp-1200_layout.png`` and
+``ddp_tile-1200_layout.png`` from those of the 1.2 GHz grade in run
+``r14_grade``.

@@ -21,6 +21,28 @@ ddp,synth_cells,41152
 ddp,timed_endpoints,58794
 ddp,voxel_rate_margin,0.39
 ddp,wire_length_um,415139
+ddp-1200,bench_cycles,137288
+ddp-1200,bench_lanes,2
+ddp-1200,bench_reload_slice1_voxels_per_cycle,1.294
+ddp-1200,bench_reload_slice2_voxels_per_cycle,1.288
+ddp-1200,bench_reload_slice3_voxels_per_cycle,1.193
+ddp-1200,bench_stream_end_ns,137238
+ddp-1200,bench_stream_start_ns,5520
+ddp-1200,bench_voxels_per_cycle,1.99
+ddp-1200,cell_area_um2,8358.42
+ddp-1200,core_area_um2,120908
+ddp-1200,die_area_um2,121278
+ddp-1200,excepted_endpoints,1030
+ddp-1200,exceptions,8
+ddp-1200,hold_slack_ns,0.010973
+ddp-1200,max_delays_ns,0.833
+ddp-1200,period_ns,0.833
+ddp-1200,power_mw,190.743
+ddp-1200,setup_slack_ns,0.055877
+ddp-1200,synth_cells,42619
+ddp-1200,timed_endpoints,58794
+ddp-1200,voxel_rate_margin,0.39
+ddp-1200,wire_length_um,433815
 ddp_tile,bench_cycles,137288
 ddp_tile,bench_lanes,2
 ddp_tile,bench_reload_slice1_voxels_per_cycle,1.294
@@ -41,3 +63,23 @@ ddp_tile,setup_slack_ns,0.067638
 ddp_tile,synth_cells,16633
 ddp_tile,timed_endpoints,16446
 ddp_tile,wire_length_um,68088.1
+ddp_tile-1200,bench_cycles,137288
+ddp_tile-1200,bench_lanes,2
+ddp_tile-1200,bench_reload_slice1_voxels_per_cycle,1.294
+ddp_tile-1200,bench_reload_slice2_voxels_per_cycle,1.288
+ddp_tile-1200,bench_reload_slice3_voxels_per_cycle,1.193
+ddp_tile-1200,bench_stream_end_ns,137238
+ddp_tile-1200,bench_stream_start_ns,5520
+ddp_tile-1200,bench_voxels_per_cycle,1.99
+ddp_tile-1200,cell_area_um2,2808.08
+ddp_tile-1200,core_area_um2,4441.65
+ddp_tile-1200,die_area_um2,4735.58
+ddp_tile-1200,excepted_endpoints,0
+ddp_tile-1200,exceptions,2
+ddp_tile-1200,hold_slack_ns,0.013259
+ddp_tile-1200,period_ns,0.833
+ddp_tile-1200,power_mw,12.2213
+ddp_tile-1200,setup_slack_ns,0.052684
+ddp_tile-1200,synth_cells,16936
+ddp_tile-1200,timed_endpoints,16446
+ddp_tile-1200,wire_length_um,69367.6
