@@ -17,18 +17,39 @@ check-floorplan-top: $(TOP_BUILD)/floorplan.odb
 top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_VIEWS) $(TILE_ABSTRACT)/ddp_tile.lef
 	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) --early $(TOP_BUILD)/synth/synth.v
 
-# Testbench in four states, one run: make bench-four-state TEST=ahb
+# Testbench in four states, with clk at the build's period (1 ns, or the
+# grade's): one run, make bench-four-state TEST=ahb, or every run that the
+# design lists for sign-off, make bench-suite [GRADE=1200]
 TEST ?= workload
-FOUR_STATE_BUILD := $(BUILD)/four_state
+FOUR_STATE_BUILD := $(BUILD)/four_state$(GRADE_SUFFIX)
+BENCH_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(PERIOD_PS) / 1000 }')
 
-bench-four-state:
-	@mkdir -p $(FOUR_STATE_BUILD)
+# The kit's cell models come last, since their `timescale 1ns/10ps would
+# otherwise round the bench's delays to 10 ps (clk 0.833 ns ran at 0.840 ns)
+$(FOUR_STATE_BUILD)/files.f: FORCE
+	@mkdir -p $(@D)
 	printf '%s\n' +incdir+rtl $(shell $(PYTHON) scripts/design_files.py design.json files) \
-		$(RTL_CELL_MODELS) \
 		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
-		> $(FOUR_STATE_BUILD)/files.f
-	$(call run_simulation,$(FOUR_STATE_BUILD)/files.f,ddp_tb,1) +test=$(TEST) +period_ns=1 | tee $(FOUR_STATE_BUILD)/$(TEST).log
+		$(RTL_CELL_MODELS) \
+		> $@
+
+bench-four-state: $(FOUR_STATE_BUILD)/files.f
+	$(call run_simulation,$<,ddp_tb,1) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) | tee $(FOUR_STATE_BUILD)/$(TEST).log
 	@tail -1 $(FOUR_STATE_BUILD)/$(TEST).log | grep -q '^BENCH PASS' || { echo "bench-four-state: FAIL $(TEST)"; exit 1; }
+
+# Each listed run keeps its plusargs; the simulator ignores the ones meant for
+# Verilator's random start, and starts every register at X instead
+bench-suite: $(FOUR_STATE_BUILD)/files.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+		> $(FOUR_STATE_BUILD)/suite.txt
+	@test -s $(FOUR_STATE_BUILD)/suite.txt || { echo "bench-suite: no runs listed"; exit 1; }
+	@n=0; failed=0; while read -r args; do \
+		n=$$((n + 1)); log=$(FOUR_STATE_BUILD)/suite_$$n.log; \
+		$(call run_simulation,$<,ddp_tb,1) $$args +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1 || true; \
+		if tail -1 $$log | grep -q '^BENCH PASS'; then echo "bench-suite: pass $$args (clk $(BENCH_PERIOD_NS) ns)"; \
+		else echo "bench-suite: FAIL $$args (clk $(BENCH_PERIOD_NS) ns), log $$log"; failed=$$((failed + 1)); fi; \
+	done < $(FOUR_STATE_BUILD)/suite.txt; \
+	echo "bench-suite: $$((n - failed)) of $$n runs passed at clk $(BENCH_PERIOD_NS) ns"; test $$failed -eq 0
 
 # Every level to GDS and its hand-off views, then sign-off, tile first, and
 # the own checks
@@ -40,10 +61,10 @@ SIGNOFF_FLAGS :=
 
 # The grade's sign-off runs the workload for power with clk at its period
 ifneq ($(GRADE_MHZ),)
-SIGNOFF_DEFINES += -D bench_period_ns=$(shell awk 'BEGIN { printf "%g", $(PERIOD_PS) / 1000 }')
+SIGNOFF_DEFINES += -D bench_period_ns=$(BENCH_PERIOD_NS)
 endif
 
-.PHONY: signoff bench-four-state
+.PHONY: signoff bench-four-state bench-suite
 signoff: top-gds tile-abstract
 	$(MAKE) handoff
 	signoff run signoff/ddp_tile.toml $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
