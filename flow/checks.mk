@@ -109,7 +109,7 @@ define scan_level
 	@rm -rf $(CHECKS_BUILD)/scan/$(1) && mkdir -p $(CHECKS_BUILD)/scan/$(1)
 	$(PYTHON) scripts/scan_chains.py $(3) --header $(CHECKS_BUILD)/scan/$(1)/scan_chains.svh $(4)
 	@echo "check-scan: building the $(1) bench, log in $(CHECKS_BUILD)/scan/$(1)/build.log"
-	verilator $(SCAN_SIM_FLAGS) --top-module $(2) -I$(CHECKS_BUILD)/scan/$(1) --Mdir $(CHECKS_BUILD)/scan/$(1)/obj \
+	verilator $(SCAN_SIM_FLAGS) --top-module $(2) -I$(CHECKS_BUILD)/scan/$(1) -Itests --Mdir $(CHECKS_BUILD)/scan/$(1)/obj \
 		tests/scan_shift_check.sv tests/$(2).sv $(CHECKS_BUILD)/cells/cells.v $(5) $(4) \
 		> $(CHECKS_BUILD)/scan/$(1)/build.log 2>&1 || { tail -20 $(CHECKS_BUILD)/scan/$(1)/build.log; exit 1; }
 	$(CHECKS_BUILD)/scan/$(1)/obj/V$(2) +verilator+rand+reset+2 +verilator+seed+1 \

@@ -6,28 +6,10 @@ module scan_macro_tb;
   timeprecision 1ps;
 
   `include "scan_chains.svh"
+  `include "scan_bench.svh"
 
-  localparam realtime PERIOD = 10.0;
-
-  logic clk = 1'b0;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
-
-  // Shift both clocks at 100 MHz
-  always #(PERIOD / 2) clk = ~clk;
-
-  scan_shift_check #(
-    .CHAINS  (SCAN_CHAINS),
-    .LATENCY (SCAN_LATENCY),
-    .INVERT  (SCAN_INVERT),
-    .PERIOD  (PERIOD)
-  ) u_check (
-    .clk      (clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
-  );
-
-  // Hold the functional inputs still
+  // Hold the functional inputs still, with both clocks shifting at 100 MHz;
+  // the stream ports connect by name
   ddp u_macro (
     .clk           (clk),
     .fclk          (clk),
@@ -35,16 +17,6 @@ module scan_macro_tb;
     .frst_n        (1'b1),
     .scan_en       (1'b1),
     .test_mode     (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .west_valid    (1'b0),
-    .west_row      (1'b0),
-    .west_data     (64'd0),
-    .west_credit   (),
-    .east_valid    (),
-    .east_row      (),
-    .east_data     (),
-    .east_credit   (1'b0),
     .load_valid    (1'b0),
     .load_feeder   (3'd0),
     .load_last     (1'b0),
@@ -59,7 +31,8 @@ module scan_macro_tb;
     .ahb_hready    (1'b1),
     .ahb_hreadyout (),
     .ahb_hresp     (),
-    .ahb_hrdata    ()
+    .ahb_hrdata    (),
+    .*
   );
 
 endmodule
