@@ -249,6 +249,16 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 8,358.4 um2 of cells
+   * - ``r14_grade``
+     - f02018e
+     - tile and top, 1.2 GHz grade
+     - release 1.3: record and release runs from a fresh clone
+     - +52.7 and +55.9 ps
+     - 0
+     - +13.3 and +11.0 ps
+     - 0
+     - 0
+     - 2,808.1 and 8,358.4 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
 from the routed layouts of run ``r13_clock``, and ``ddp-1200_layout.png`` and

@@ -334,20 +334,102 @@ both grades, so the grade's gain is its clock's, 1.2 times.
 Release runs
 ------------
 
-From a fresh clone of c0b2586 with an empty build folder, ``make signoff
-GRADE=1200 SIGNOFF_FLAGS=--record`` built both levels, gave SIGNOFF PASS for
-``ddp_tile-1200`` (27 checks) and started the top. ``signoff run
-signoff/ddp_tile.toml -D grade=-1200 -D bench_period_ns=0.833 --release``
-then passed on the tile (28 checks, lock 3 of 3, record 22 of 22, 42 min,
-``"release": true``, period 0.833 ns). The top's record run was stopped, to
-leave the machine's memory to the working-tree run above, so the top's record
-and release runs are still to come, and release 1.3 is not made.
+Release 1.3 is commit f02018e. A fresh clone of it, with ``build/`` linked to
+an empty folder, ran at four layout threads:
 
-A fresh clone of 8d2d542 rebuilt the 1.0 GHz build byte-identical to release
-1.2 (final DEF, GDS, netlists, SPEF, synthesis netlists, tile views, models
-and hand-off views; only ``ddp_source.sdc``, a copy of the changed SDC,
-differs), and its tile gave SIGNOFF PASS (28 checks, record 22 of 22). Its
-top's full run was stopped for memory; on the working tree, ``signoff run
-signoff/ddp.toml --only lock,design,rebuilt,faults,levels,sdc,power,exceptions,constrained``
-passed on the 1.0 GHz top (faults 5 of 5, power with the workload's explicit
-1.0 ns). With the repair stage, the 1.0 GHz top again rebuilt byte-identical.
+::
+
+    make top-gds tile-abstract GRADE=1200                 7 min 0 s
+    make handoff GRADE=1200                               2 min 26 s
+    signoff run signoff/ddp.toml -D grade=-1200 -D bench_period_ns=0.833 -j 8 --record
+    signoff run signoff/ddp_tile.toml -D grade=-1200 -D bench_period_ns=0.833 -j 4 --record
+    signoff run signoff/ddp_tile.toml ... -j 4 --release --out build/signoff_release/ddp_tile-1200
+    signoff run signoff/ddp.toml ... -j 8 --release --out build/signoff_release/ddp-1200
+    make checks GRADE=1200
+
+These are the steps of ``make signoff GRADE=1200 SIGNOFF_FLAGS=--record``
+(build, hand-off, sign-off of the tile and then of the top, own checks). The
+two record runs went side by side, to finish within the session. Each
+``--release`` run came after its level's record run, on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+     - Time
+   * - ``ddp_tile-1200`` record
+     - SIGNOFF PASS
+     - 27 (record not applicable)
+     - 39 min 18 s
+   * - ``ddp_tile-1200`` release
+     - SIGNOFF PASS, ``"release": true``, period 0.833 ns
+     - 28 (record 22 of 22)
+     - 40 min 57 s
+   * - ``ddp-1200`` record
+     - SIGNOFF PASS
+     - 31 (rebuilt 5 of 5, faults 5 of 5, levels 1 of 1)
+     - 139 min 41 s
+   * - ``ddp-1200`` release
+     - SIGNOFF PASS, ``"release": true``, period 0.833 ns
+     - 32 (record 24 of 24, rebuilt 5 of 5, faults 5 of 5)
+     - 122 min 1 s
+
+The record runs wrote the same ``runs/signoff.csv`` rows, value for value, as
+the working-tree runs of c0b2586 and 8d2d542 above, so every figure in this
+record is also the release's: setup +52.7 / +55.9 ps at SS and hold
++13.3 / +11.0 ps at FF for the tile and the top, power 12.22 / 190.7 mW.
+``make checks GRADE=1200`` on the same build passed in 42 min 30 s, beside the
+top's release run: check-skew 393.5 / 82.5 ps, check-flat, check-slvt 0.00%
+of 204,105 cells, check-xprop, check-scan (20 chains, 3,614 bits),
+check-clock-slew, check-models, check-pins, check-outline and abutment.
+
+The 1.0 GHz build from the same clone (``make top-gds tile-abstract``, 8 min
+10 s, and ``make handoff``, 3 min 4 s) equals release 1.2 byte for byte in 28
+of the 29 files compared: final DEF, GDS, netlist and SPEF of both levels,
+both synthesis netlists, the tile's LEF and three timing views, the three
+models, and the hand-off GDS, LEF, netlist, SPEF of both levels, models,
+SDCs of both modes and pin order. The one difference is ``ddp_source.sdc``, the copy of the
+top's SDC, which now takes the period from the grade. ``signoff run`` without
+flags then gave SIGNOFF PASS for ``ddp_tile`` (28 checks, record 22 of 22,
+43 min 38 s) and for ``ddp`` (32 checks, record 24 of 24, 139 min 58 s), and
+``make checks`` passed in 15 min 32 s (check-skew 392.6 / 72.9 ps,
+check-flat, check-slvt 0.00% of 199,012 cells, check-xprop, check-scan,
+check-clock-slew, check-models, check-pins, check-outline and abutment).
+
+The testbench at the grade's clock
+----------------------------------
+
+``signoff`` runs the locked testbench at the 1 ns that the locked limits give
+``clk``, in both grades. ``make bench-suite GRADE=1200`` runs the same 12
+runs in the four-state simulator with ``clk`` at 0.833 ns (commit e84dc83).
+11 pass and ``+test=edges`` fails; at 1 ns all 12 pass:
+
+::
+
+    bench-suite: FAIL +test=edges (clk 0.833 ns), log build/four_state-1200/suite_3.log
+    bench-suite: 11 of 12 runs passed at clk 0.833 ns
+
+    ERROR 15329.470 ns: FLAGS race: tile 0 event not crossed within 16 offsets of 121
+    ERROR 18355.470 ns: FLAGS race: tile 7 event not crossed within 16 offsets of 9
+
+The run starts an AHB read of FLAGS 60 ``fclk`` cycles after an edge and lets
+the voxel stream go a number of ``clk`` cycles (the offset) after that edge.
+It looks for the offset at which a tile's ROW_ERROR event meets the read,
+within 16 offsets of a guess (121 and 9). At 0.833 ns the same time is 1.2
+times as many ``clk`` cycles. A scratch copy of the bench that differs only
+in the search width (48 offsets; not committed) found the meeting points at
+offsets 146 and 27 and passed, with the read and the clearing write swept
+across each of them. The locked bench is unchanged, and the run stays a listed
+miss of the grade.
+
+Before e84dc83 the kit's cell models came ahead of the bench in the simulator's
+file list, and their ``timescale 1ns/10ps`` rounded the bench's delays: ``clk``
+ran at 0.840 ns for 0.833 and ``fclk`` at 2.020 ns for 2.013. ``+test=crossings``
+then failed at both periods where a reset fell in the same time step as an
+``fclk`` edge: the bench counted that edge as one after the fall, and the
+synchronizer had sampled the level before it. In a scratch copy with the
+bench's 0.123 ns offsets moved to 0.133 ns, the run passed at 0.833 ns with
+the old file list; with the models last, the locked bench passes at both
+periods.
