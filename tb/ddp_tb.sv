@@ -1468,8 +1468,18 @@ module ddp_tb;
   localparam int RACE_SEARCH = 16;
   localparam int RACE_TILES [2] = '{0, 7};
 
-  // start each search at the crossing that the present pipeline gives
-  localparam int RACE_GUESS [2] = '{121, 9};
+  // Start each search where the present pipeline puts the crossing. The FLAGS
+  // access reaches the core RACE_ACCESS fclk cycles after the lead, while the
+  // offset and the marker's path to each tile count clk cycles, so the guess
+  // follows the ratio of the two periods (121 and 2 at clk 1 ns, 146 and 27 at
+  // 0.833 ns).
+  localparam int RACE_ACCESS = 2;
+  localparam int RACE_PATH [2] = '{3, 122};
+
+  function automatic int race_guess(int i);
+    return int'(real'(RACE_LEAD + RACE_ACCESS) * fclk_period / clk_period) - RACE_PATH[i];
+  endfunction
+
   localparam int RACE_ROWS = 2 + 2 * (RACE_SEARCH + 2 + 2 * (2 * RACE_WINDOW + 1));
 
   // one marker and one FLAGS access, the marker released offset cycles into the lead
@@ -1537,7 +1547,7 @@ module ddp_tb;
       tile = RACE_TILES[i];
 
       // find the first offset at which the read misses the tile's event
-      offset = RACE_GUESS[i];
+      offset = race_guess(i);
       race_measure(offset, 1'b0, seen);
       steps = 0;
       if (seen[tile]) begin
@@ -1556,7 +1566,7 @@ module ddp_tb;
       end
       if (steps >= RACE_SEARCH) begin
         fail($sformatf("FLAGS race: tile %0d event not crossed within %0d offsets of %0d", tile, RACE_SEARCH,
-                       RACE_GUESS[i]));
+                       race_guess(i)));
         continue;
       end
       note($sformatf("edges: tile %0d event meets the FLAGS access at offset %0d", tile, offset));
