@@ -75,3 +75,4 @@ include flow/ci.mk
 include flow/checks.mk
 -include flow/models.mk
 -include flow/handoff.mk
+include flow/eco1.mk

@@ -2,12 +2,18 @@
 
 .PHONY: checks check-skew clock-breakdown check-flat check-slvt check-xprop check-scan check-clock-slew
 
-CHECKS_BUILD := $(BUILD)/checks$(GRADE_SUFFIX)
+# Macro whose routed views the checks, models and hand-off read: the frozen
+# top, or its ECO with MACRO=ddp_eco1 on the command line
+MACRO := ddp
+MACRO_BUILD := $(BUILD)/$(MACRO)$(GRADE_SUFFIX)
+MACRO_TAG := $(patsubst ddp%,%,$(MACRO))
+
+CHECKS_BUILD := $(BUILD)/checks$(MACRO_TAG)$(GRADE_SUFFIX)
 CHECK_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Final views of both levels, which the command line can replace
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+FLAT_TOP_NETLIST ?= $(MACRO_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(MACRO_BUILD)/final.spef
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 FLAT_TILE_SPEF ?= $(TILE_BUILD)/final.spef
 FLAT_SDC ?= constraints/ddp.sdc
@@ -67,7 +73,7 @@ check-slvt:
 	$(PYTHON) scripts/vt_share.py --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST) --limit $(SLVT_LIMIT)
 
 # Control outputs after reset, four-state simulation of the RTL
-XPROP_DESIGN ?= design.json
+XPROP_DESIGN ?= $(if $(MACRO_TAG),$(ECO1_DESIGN),design.json)
 XPROP_FILES = $(shell $(PYTHON) scripts/design_files.py $(XPROP_DESIGN) files) \
 	$(RTL_CELL_MODELS) \
 	tb/models/fakeram_256x128.sv tests/reset_x_tb.sv

@@ -19,8 +19,10 @@ top-early-synth: $(TOP_BUILD)/synth/synth.v $(TILE_VIEWS) $(TILE_ABSTRACT)/ddp_t
 
 # Testbench in four states, with clk at the build's period (1 ns, or the
 # grade's): one run, make bench-four-state TEST=ahb, or every run that the
-# design lists for sign-off, make bench-suite [GRADE=1200]
+# design lists for sign-off, make bench-suite [GRADE=1200]. BENCH_DESIGN and
+# FOUR_STATE_BUILD run another description's copy, such as an ECO's.
 TEST ?= workload
+BENCH_DESIGN := design.json
 FOUR_STATE_BUILD := $(BUILD)/four_state$(GRADE_SUFFIX)
 BENCH_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(PERIOD_PS) / 1000 }')
 
@@ -28,8 +30,9 @@ BENCH_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(PERIOD_PS) / 1000 }')
 # otherwise round the bench's delays to 10 ps (clk 0.833 ns ran at 0.840 ns)
 $(FOUR_STATE_BUILD)/files.f: FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' +incdir+rtl $(shell $(PYTHON) scripts/design_files.py design.json files) \
-		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
+	printf '%s\n' $(addprefix +incdir+,$(shell $(PYTHON) scripts/design_files.py $(BENCH_DESIGN) inc)) \
+		$(shell $(PYTHON) scripts/design_files.py $(BENCH_DESIGN) files) \
+		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))") \
 		$(RTL_CELL_MODELS) \
 		> $@
 
@@ -40,7 +43,7 @@ bench-four-state: $(FOUR_STATE_BUILD)/files.f
 # Each listed run keeps its plusargs; the simulator ignores the ones meant for
 # Verilator's random start, and starts every register at X instead
 bench-suite: $(FOUR_STATE_BUILD)/files.f
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))" \
 		> $(FOUR_STATE_BUILD)/suite.txt
 	@test -s $(FOUR_STATE_BUILD)/suite.txt || { echo "bench-suite: no runs listed"; exit 1; }
 	@n=0; failed=0; while read -r args; do \
@@ -52,7 +55,7 @@ bench-suite: $(FOUR_STATE_BUILD)/files.f
 	echo "bench-suite: $$((n - failed)) of $$n runs passed at clk $(BENCH_PERIOD_NS) ns"; test $$failed -eq 0
 
 # Every level to GDS and its hand-off views, then sign-off, tile first, and
-# the own checks
+# the own checks, then the same for the ECO of the routed top
 # The top's run compares the committed hand-off views with the built ones, so
 # the views come first, and it times the tiles at TT from a view that the top's
 # own layout never needs. SIGNOFF_FLAGS can add --record or --release.
@@ -70,3 +73,4 @@ signoff: top-gds tile-abstract
 	signoff run signoff/ddp_tile.toml $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/ddp.toml $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) eco1-signoff

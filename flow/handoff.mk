@@ -2,18 +2,18 @@
 
 .PHONY: handoff handoff-commit check-pins check-outline
 
-HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
-HANDOFF_WORK := $(BUILD)/handoff_work$(GRADE_SUFFIX)
+HANDOFF := $(BUILD)/handoff$(MACRO_TAG)$(GRADE_SUFFIX)
+HANDOFF_WORK := $(BUILD)/handoff_work$(MACRO_TAG)$(GRADE_SUFFIX)
 # File names carry the grade, so that both grades' views stand side by side
-HANDOFF_NAME := ddp$(GRADE_SUFFIX)
+HANDOFF_NAME := $(MACRO)$(GRADE_SUFFIX)
 HANDOFF_TILE_NAME := ddp_tile$(GRADE_SUFFIX)
-HANDOFF_MAKE := $(if $(GRADE_MHZ), GRADE=$(GRADE_MHZ))
+HANDOFF_MAKE := $(if $(GRADE_MHZ), GRADE=$(GRADE_MHZ))$(if $(MACRO_TAG), MACRO=$(MACRO))
 HANDOFF_COMMITTED := handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Routed views of both levels
-HANDOFF_TOP_ODB := $(TOP_BUILD)/final.odb
+HANDOFF_TOP_ODB := $(MACRO_BUILD)/final.odb
 HANDOFF_TILE_ODB := $(TILE_BUILD)/final.odb
 
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(HANDOFF_NAME)_$(mode).sdc)
@@ -22,7 +22,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(HANDOFF_NAME),.gds .lef _pins.txt .v .
 HANDOFF_READBACK := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/readback_$(mode).log)
 
 # GDS of both levels, merged by the top's GDS stage
-$(HANDOFF)/$(HANDOFF_NAME).gds: $(TOP_BUILD)/final.gds
+$(HANDOFF)/$(HANDOFF_NAME).gds: $(MACRO_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
 
@@ -52,7 +52,7 @@ $(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(MODELS_BUILD)/ddp_%.lib
 # Netlist of both levels, the tile's module first
 $(HANDOFF)/$(HANDOFF_NAME).v: $(HANDOFF_TOP_ODB) $(HANDOFF_TILE_ODB)
 	@mkdir -p $(@D)
-	cat $(TILE_BUILD)/final.v $(TOP_BUILD)/final.v > $@.tmp
+	cat $(TILE_BUILD)/final.v $(MACRO_BUILD)/final.v > $@.tmp
 	@test "$$(grep -c '^module ' $@.tmp)" -eq 2 || { echo "handoff: $@ does not hold exactly the modules ddp and ddp_tile"; exit 1; }
 	mv $@.tmp $@
 
@@ -61,7 +61,7 @@ $(HANDOFF)/$(HANDOFF_NAME).v: $(HANDOFF_TOP_ODB) $(HANDOFF_TILE_ODB)
 # each level has a single SPEF.
 $(HANDOFF)/$(HANDOFF_NAME).spef: $(HANDOFF_TOP_ODB)
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/final.spef $@.tmp && mv $@.tmp $@
+	cp $(MACRO_BUILD)/final.spef $@.tmp && mv $@.tmp $@
 
 $(HANDOFF)/$(HANDOFF_TILE_NAME).spef: $(HANDOFF_TILE_ODB)
 	@mkdir -p $(@D)
@@ -75,7 +75,7 @@ $(HANDOFF_SDCS): $(HANDOFF)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_TOP_ODB) $(TOP_SDC)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@echo "SDC of ddp in $*, log in $(HANDOFF_WORK)/sdc_$*.log"
 	LIB_FILES="$(LIBS_SS) $(SRAM_LIB) $(TOP_TILE_LIB)" FAST_LIB_FILES="$(LIBS_FF) $(SRAM_LIB) $(TOP_TILE_FAST_LIB)" \
-	SDC_SOURCE=$(HANDOFF_TOP_ODB) SPEF=$(TOP_BUILD)/final.spef SDC_FILE=$(TOP_SDC) DDP_MODE=$* SDC_OUTPUT=$@.tmp \
+	SDC_SOURCE=$(HANDOFF_TOP_ODB) SPEF=$(MACRO_BUILD)/final.spef SDC_FILE=$(TOP_SDC) DDP_MODE=$* SDC_OUTPUT=$@.tmp \
 	$(call run_layout,scripts/write_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log) > /dev/null \
 		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	mv $@.tmp $@
@@ -101,7 +101,7 @@ $(HANDOFF_WORK)/readback_%.log: $(HANDOFF)/$(HANDOFF_NAME)_%.sdc $(HANDOFF)/$(HA
 
 # Pin check of the abstract against the routed top
 CHECK_PINS_LEF ?= $(HANDOFF)/$(HANDOFF_NAME).lef
-CHECK_PINS_DEF ?= $(TOP_BUILD)/final.def
+CHECK_PINS_DEF ?= $(MACRO_BUILD)/final.def
 
 check-pins:
 	$(PYTHON) scripts/check_pins.py --lef $(CHECK_PINS_LEF) --def $(CHECK_PINS_DEF)
@@ -117,7 +117,7 @@ check-outline:
 		--level ddp_tile $(CHECK_OUTLINE_TILE_LEF) $(CHECK_OUTLINE_TILE_GDS)
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_READBACK)
-	$(PYTHON) scripts/check_pins.py --lef $(HANDOFF)/$(HANDOFF_NAME).lef --def $(TOP_BUILD)/final.def
+	$(PYTHON) scripts/check_pins.py --lef $(HANDOFF)/$(HANDOFF_NAME).lef --def $(MACRO_BUILD)/final.def
 	$(MAKE) check-outline
 	@ls -l $(HANDOFF)
 

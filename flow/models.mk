@@ -2,7 +2,7 @@
 
 .PHONY: models check-models abutment
 
-MODELS_BUILD := $(BUILD)/models$(GRADE_SUFFIX)
+MODELS_BUILD := $(BUILD)/models$(MACRO_TAG)$(GRADE_SUFFIX)
 MODEL_CORNERS := SS TT FF
 MODEL_LIBS := $(foreach corner,$(MODEL_CORNERS),$(MODELS_BUILD)/ddp_$(corner).lib)
 
@@ -19,12 +19,13 @@ endif
 # Flat macro in the functional mode at one corner, without drivers: $(call model_env,CORNER)
 model_env = $(call flat_env,func,$(LIBS_$(1)),) DDP_NO_DRIVERS=1
 
-# Library name of each corner's model, with the grade's frequency: ddp_SS, ddp_1200_SS
-model_library = ddp$(if $(GRADE_MHZ),_$(GRADE_MHZ))_$(1)
+# Library name of each corner's model, with the grade's frequency: ddp_SS,
+# ddp_1200_SS, ddp_eco1_SS
+model_library = $(MACRO)$(if $(GRADE_MHZ),_$(GRADE_MHZ))_$(1)
 
 # Write each corner's model in a session of its own
 # With several corners loaded, the fast view takes the slow clock-to-output.
-$(MODELS_BUILD)/stamps/models.sha: $(TOP_BUILD)/final.odb $(TILE_BUILD)/final.odb FORCE
+$(MODELS_BUILD)/stamps/models.sha: $(MACRO_BUILD)/final.odb $(TILE_BUILD)/final.odb FORCE
 	@$(HASH) $@ $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_SDC) $(CHECK_SRAM_LIB) \
 		scripts/write_model.tcl scripts/flat_design.tcl tools/tools.mk flow/models.mk
 
