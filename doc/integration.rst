@@ -719,6 +719,139 @@ margin at FF is that of the 1.0 GHz macro, since hold does not depend on the
 period, and the abutted stream links close with +82.6 ps of hold at FF and
 +370.9 ps of setup at SS (``make abutment GRADE=1200``).
 
+Revision 2
+----------
+
+Revision 2 of the macro refuses a write to CHANNELS or GEOMETRY whose value
+lies outside its range (Chambal-DDP interface, section Registers). It was made
+as an ECO on the routed macro of both grades. The tiles, the feeders' datapath,
+the ports, the pins and the outline are those of revision 1.
+
+ID reads 0x4444_5002 in revision 2, and its REVISION field (bits 7:0) is 2.
+Read ID and check REVISION before you rely on the refusal, because revision 1
+takes every value. A refused write ends with a bus ERROR and leaves the
+register unchanged. Firmware should treat that error as a rejected value rather
+than as a fault of the bus.
+
+The views of revision 2 carry the name ``ddp_eco1``. The LEF, the pin order and
+the timing models are committed in ``handoff/`` beside those of revision 1
+(``handoff/ddp.*`` and ``handoff/ddp-1200.*``). The GDS, the netlist, the SPEF
+and the SDC files are built by the targets below and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Committed in ``handoff/``
+     - Built, with the other views
+   * - 1.0 GHz
+     - ``ddp_eco1.lef``, ``ddp_eco1_pins.txt``, ``ddp_eco1_SS.lib``,
+       ``ddp_eco1_TT.lib``, ``ddp_eco1_FF.lib``
+     - ``make eco1-handoff``, into ``build/handoff_eco1/``
+   * - 1.2 GHz
+     - ``ddp_eco1-1200.lef``, ``ddp_eco1-1200_pins.txt``,
+       ``ddp_eco1-1200_SS.lib``, ``ddp_eco1-1200_TT.lib``,
+       ``ddp_eco1-1200_FF.lib``
+     - ``make eco1-handoff GRADE=1200``, into ``build/handoff_eco1-1200/``
+
+The macro in the LEF and the cell in every Liberty model are still named
+``ddp``, so a chip moves to revision 2 by swapping the files. Load one
+revision's models at a time. The libraries are named ``ddp_eco1_SS``,
+``ddp_eco1_TT`` and ``ddp_eco1_FF``, and ``ddp_eco1_1200_SS`` and so on at the
+1.2 GHz grade. At both grades the LEF and the pin order of revision 2 equal
+those of revision 1 apart from the LEF's first comment line, so the floorplan
+needs no change.
+
+The models differ from revision 1's in the AHB arcs and in a few others.
+``make eco1-model-diff`` (``GRADE=1200`` for the grade) times both committed
+model sets at the slews and loads of the model check (section Timing models)
+and lists every figure that moved by more than 1 ps. The tables give the range
+of the moves of each port at SS, where "none" means that no figure of the port
+moved by more than 1 ps. A negative setup figure means that the input must
+arrive that much earlier, and a negative hold figure that it may change that
+much earlier. A positive output figure means that the output comes that much
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input, move at SS
+     - Setup, 1.0 GHz
+     - Hold, 1.0 GHz
+     - Setup, 1.2 GHz
+     - Hold, 1.2 GHz
+   * - ``ahb_hwdata``
+     - -534.1 to +4.8 ps
+     - -9.1 to +5.2 ps
+     - -520.1 to +8.4 ps
+     - -24.5 to +7.6 ps
+   * - ``ahb_haddr``
+     - -164.8 to 0.0 ps
+     - -26.5 to 0.0 ps
+     - -164.9 to 0.0 ps
+     - -28.4 to 0.0 ps
+   * - ``ahb_hsize``
+     - -121.7 to 0.0 ps
+     - -18.8 to 0.0 ps
+     - -131.4 to 0.0 ps
+     - -22.2 to 0.0 ps
+   * - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``
+     - -89.1 to 0.0 ps
+     - -11.2 to 0.0 ps
+     - -123.7 to 0.0 ps
+     - -12.7 to 0.0 ps
+   * - ``ahb_hwrite``
+     - none
+     - none
+     - 0.0 to +1.4 ps
+     - 0.0 to +1.3 ps
+   * - ``load_valid``
+     - -2.5 to 0.0 ps
+     - -2.2 to 0.0 ps
+     - none
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output, move at SS
+     - Latest, 1.0 GHz
+     - Earliest, 1.0 GHz
+     - Latest, 1.2 GHz
+     - Earliest, 1.2 GHz
+   * - ``ahb_hresp``
+     - 0.0 to +31.0 ps
+     - 0.0 to +28.5 ps
+     - 0.0 to +32.8 ps
+     - 0.0 to +26.9 ps
+   * - ``ahb_hrdata``
+     - -3.2 to +10.2 ps
+     - -3.1 to +9.4 ps
+     - -3.1 to +7.8 ps
+     - -2.8 to +7.0 ps
+   * - ``ahb_hreadyout``
+     - 0.0 to +1.2 ps
+     - 0.0 to +1.1 ps
+     - -9.9 to 0.0 ps
+     - -8.7 to 0.0 ps
+   * - ``load_ready``
+     - 0.0 to +11.7 ps
+     - none
+     - 0.0 to +16.0 ps
+     - none
+   * - ``scan_out``
+     - 0.0 to +2.7 ps
+     - 0.0 to +2.4 ps
+     - 0.0 to +5.3 ps
+     - 0.0 to +5.2 ps
+
+The write data now feeds the refusal logic in the first cycle of the data
+phase, so the AHB inputs must meet the tighter setup figures of the revision 2
+models. The largest move is the setup figure of ``ahb_hwdata``, which is
+534 ps earlier at SS at 1.0 GHz and 520 ps earlier at 1.2 GHz. The moves at TT
+and FF lie within the ranges of SS. The port budgets of the SDC are unchanged
+(1.0 ns on ``ahb_*``), and revision 2 meets them.
+
 What rests on estimates
 -----------------------
 

@@ -191,16 +191,42 @@ AHB-Lite slave
 The slave takes 32-bit word accesses. Every transfer with ``ahb_hsel`` = 1,
 ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` = 1 is an access. IDLE and BUSY
 transfers get a zero-wait OKAY response. An access is answered with wait states
-while it crosses to the core domain and back, and then with OKAY, or with the
-two-cycle ERROR response in these cases:
+while it crosses to the core domain and back, and then with OKAY. It gets the
+two-cycle ERROR response instead in these cases:
 
 - ``ahb_hsize`` is not 2 (word), or ``ahb_haddr[1:0]`` is not 0;
 - the address is not in the register map;
-- the core domain is in reset, or enters reset before the access completes.
+- the core domain is in reset, or enters reset before the access completes;
+- the access is a write to CHANNELS or GEOMETRY with a value outside its
+  range (section Registers).
 
 Write data is taken from ``ahb_hwdata`` in the data phase. A write to a
 read-only register is ignored with OKAY. Accesses complete in order, one at a
 time.
+
+The slave judges the write data of CHANNELS and GEOMETRY in the first cycle of
+the data phase, before the access crosses to the core domain. A refused write
+therefore never reaches the register file, and its data phase takes three
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data phase cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+   * - 1 (wait state)
+     - 0
+     - 0
+   * - 2
+     - 0
+     - 1
+   * - 3
+     - 1
+     - 1
+
+The other ERROR cases keep their own timing, and reads and accepted writes
+have the same wait states as in revision 1.
 
 The slave stays in reset until the second ``fclk`` edge after ``frst_n`` rises.
 An address phase sampled on the first two ``fclk`` edges after ``frst_n`` rises
@@ -224,8 +250,8 @@ ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4444_5001
-     - identification
+     - 0x4444_5002
+     - [31:8] identification, 0x444450; [7:0] REVISION, 2
    * - 0x004
      - CONTROL
      - RW
@@ -256,12 +282,13 @@ ignore writes.
      - CHANNELS
      - RW
      - 0
-     - [10:0] N, 1 to 1,024
+     - [10:0] N, 1 to 1,024; a write outside the range is refused
    * - 0x104 + 0x20 f
      - GEOMETRY
      - RW
      - 0
-     - [9:0] ROWS, 1 to 1,023; [25:16] ROW_LENGTH in beats, 1 to 1,023
+     - [9:0] ROWS, 1 to 1,023; [25:16] ROW_LENGTH in beats, 1 to 1,023; a
+       write with either field 0 is refused
    * - 0x108 + 0x20 f
      - ORIGIN0
      - RW
@@ -293,7 +320,13 @@ ignore writes.
      - 0
      - [15:0] WEIGHT0, [31:16] WEIGHT_STEP
 
-Values outside the ranges given (N = 0, for example) give undefined results.
+A write to CHANNELS with N = 0 or N above 1,024 (1,025 to 2,047), or to
+GEOMETRY with ROWS = 0 or ROW_LENGTH = 0, is refused with an ERROR response
+(section AHB-Lite slave) and the register keeps its value. Only N, ROWS and
+ROW_LENGTH are judged, and the bits outside them still ignore writes. A CHANNELS
+write of 0x0000_0C01, for example, has N = 0x401 = 1,025 and is refused, while
+one of 0x0000_0801 has N = 1 and is taken.
+
 A flag in FLAGS is set by its event and cleared by writing 1 to it. An event in
 the same cycle as the clearing write wins.
 
@@ -303,6 +336,13 @@ again from its first beat every load that the count does not show as completed.
 
 The view registers are copied when a load starts, so a write during a running
 view takes effect with the feeder's next load.
+
+Revision 1
+~~~~~~~~~~
+
+Revision 1 of the macro reads 0x4444_5001 from ID (REVISION = 1). It takes
+every value written to CHANNELS and GEOMETRY with OKAY, and values outside the
+ranges give undefined results. Everything else is as in revision 2.
 
 When requests meet
 ------------------

@@ -111,6 +111,25 @@ The row-wise linear map approximates a fan beam: DENOM is the source distance
 of the row in detector units, so the magnification, and with it the scale,
 changes from row to row.
 
+Register revision
+-----------------
+
+The ID register carries the identification 0x444450 in bits 31:8 and the
+revision of the register slave, REVISION, in bits 7:0. This is revision 2,
+which reads 0x4444_5002.
+
+Revision 2 refuses a write to a feeder's CHANNELS register with N = 0 or N
+above 1,024, and a write to its GEOMETRY register with ROWS = 0 or
+ROW_LENGTH = 0. The AHB-Lite slave judges the write data in the first cycle of
+the data phase, in the ``fclk`` domain and before the access crosses to the
+core domain, and answers with the ERROR response. A refused write therefore
+never reaches the register file, and the register keeps its value. The bits
+and the response timing are given in the Chambal-DDP interface, sections
+AHB-Lite slave and Registers.
+
+Revision 1 (REVISION = 1) takes every value, and values outside the ranges
+give undefined results.
+
 Table layout
 ------------
 
@@ -540,7 +559,7 @@ its last line is ``BENCH PASS`` and no assertion has failed.
        beat's crossing
    * - ``+test=ahb``
      - Every register, the ERROR responses, wait states, back-to-back transfers
-       and IDLE and BUSY transfers
+       and IDLE and BUSY transfers, and the refusals of revision 2 (below)
    * - ``+test=saturate``
      - Partial sums driven to both 32-bit limits
    * - ``+test=skew``
@@ -551,6 +570,24 @@ its last line is ``BENCH PASS`` and no assertion has failed.
    * - ``+test=model``
      - The case file written by the reference model, with the east output
        checked word by word
+
+The refusals of revision 2 are tested in ``+test=ahb`` on feeders 0 and 7.
+The written registers are read back, and every refused write must get exactly
+the response of the Chambal-DDP interface, section AHB-Lite slave. The run
+covers:
+
+- ID, which must read 0x4444_5002;
+- N = 0, 1, 1,024, 1,025 and 2,047, and ROWS and ROW_LENGTH of 0, 1 and 1,023,
+  also with the ignored bits set;
+- a walking one through N, ROWS and ROW_LENGTH, and the values that CHANNELS
+  and GEOMETRY refuse written to the other view registers, which take them;
+- refused writes inside a SEQ burst, each followed by another transfer;
+- refused writes while feeders 0 and 7 load, after which the loaded views run
+  with every voxel checked;
+- a refused write on the first allowed edge after each reset ends.
+
+``make eco1-bench-rev1`` runs ``+test=ahb`` with these tests on revision 1 and
+fails unless they fail there.
 
 The workload run prints ``FIGURE voxels_per_cycle`` with the measured rate and
 ``FIGURE lanes`` with the number of lanes. Sign-off compares the two with the
