@@ -8,7 +8,7 @@
 # final routed database. The tiles are not touched.
 
 .PHONY: eco1-source eco1-synth eco1-diff eco1 eco1-gds eco1-signoff-design eco1-handoff eco1-handoff-commit \
-	eco1-checks eco1-signoff eco1-except eco1-model-diff frozen-sha check-frozen
+	eco1-checks eco1-signoff eco1-except eco1-model-diff eco1-picture frozen-sha check-frozen
 
 ECO1_NAME := ddp_eco1
 ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
@@ -176,3 +176,13 @@ eco1-except: $(ECO1_BUILD)/final.odb
 		echo "]"; } > $(ECO1_EXCEPT).tmp
 	mv $(ECO1_EXCEPT).tmp $(ECO1_EXCEPT)
 include flow/eco1_bench.mk
+
+# Picture of the change over the frozen cells and macros: new cells green,
+# removed cells red (make eco1-picture, committed as runs/ddp_eco1_change.png)
+$(ECO1_BUILD)/change.png: $(ECO1_BUILD)/final.odb flow/eco1/picture.py
+	PICTURE_LEFS="$(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)" PICTURE_START=$(TOP_BUILD)/final.def \
+	PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE=$@ klayout -zz -r flow/eco1/picture.py > $(ECO1_BUILD)/logs/picture.log 2>&1 \
+		|| { tail -20 $(ECO1_BUILD)/logs/picture.log; exit 1; }
+	@grep '^picture:' $(ECO1_BUILD)/logs/picture.log
+
+eco1-picture: $(ECO1_BUILD)/change.png
