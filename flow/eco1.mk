@@ -67,15 +67,21 @@ $(ECO1_BUILD)/diff/edits.tcl: $(ECO1_BUILD)/diff/changed.txt scripts/eco_diff.py
 eco1-diff: $(ECO1_BUILD)/diff/edits.tcl
 
 # ECO stage on the frozen top's final routed layout
+# ECO1_HOLD_MARGIN (ps) is the hold slack below which the stage buffers a
+# changed register's data input; the settings file carries it into the stamp.
+ECO1_HOLD_MARGIN := 0
+
 $(ECO1_BUILD)/stamps/eco.sha: $(ECO1_BUILD)/diff/edits.tcl $(TOP_BUILD)/final.odb FORCE
+	@mkdir -p $(@D)
+	@echo "hold_margin $(ECO1_HOLD_MARGIN)" | cmp -s - $(@D)/settings.txt || echo "hold_margin $(ECO1_HOLD_MARGIN)" > $(@D)/settings.txt
 	@$(HASH) $@ $(ECO1_BUILD)/diff/edits.tcl $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef flow/eco1/eco.tcl $(TOP_TCL) \
-		$(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_BACK_FILES) tools/tools.mk $(LAYOUT_HOOK) flow/eco1.mk
+		$(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_BACK_FILES) tools/tools.mk $(LAYOUT_HOOK) flow/eco1.mk $(@D)/settings.txt
 
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/stamps/eco.sha
 	@mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports
 	@echo "ECO stage of ddp, log in $(ECO1_BUILD)/logs/eco.log"
 	$(TOP_ENV) $(TOP_BACK_ENV) RESULTS_DIR=$(ECO1_BUILD) REPORTS_DIR=$(ECO1_BUILD)/reports ECO_START=$(TOP_BUILD)/final.odb \
-		ECO_START_SPEF=$(TOP_BUILD)/final.spef ECO_EDITS=$(ECO1_BUILD)/diff/edits.tcl \
+		ECO_START_SPEF=$(TOP_BUILD)/final.spef ECO_EDITS=$(ECO1_BUILD)/diff/edits.tcl ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
 		$(call run_layout,flow/eco1/eco.tcl,$(ECO1_BUILD)/logs/eco.log) > /dev/null \
 		|| { tail -30 $(ECO1_BUILD)/logs/eco.log; exit 1; }
 	@grep -E '^(eco|report|check):' $(ECO1_BUILD)/logs/eco.log

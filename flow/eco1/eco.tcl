@@ -74,9 +74,11 @@ proc patch_net {reference} {
   error "eco: unknown reference $reference"
 }
 
-# Report the changed endpoints' worst paths
+# Report the changed endpoints' worst paths, and return their failing slacks
 proc report_endpoints {stage} {
+  set failing {}
   set handle [open $::reports/$stage.endpoints.txt w]
+  file delete $::reports/$stage.endpoint_paths.txt
   foreach endpoint $::eco_endpoints {
     lassign $endpoint kind name pin
     set pin_name [expr {$kind eq "pin" ? "$name/$pin" : $name}]
@@ -87,11 +89,15 @@ proc report_endpoints {stage} {
       set line [format "%s %s at %s: setup %.1f ps, hold %.1f ps" $stage $pin_name $corner $setup $hold]
       puts $handle $line
       puts "eco: $line"
+      if {$setup < 0 || $hold < 0} {
+        lappend failing $line
+      }
     }
     report_checks -to $object -path_delay max -fields {slew cap fanout} -digits 1 >> $::reports/$stage.endpoint_paths.txt
     report_checks -to $object -path_delay min -digits 1 >> $::reports/$stage.endpoint_paths.txt
   }
   close $handle
+  return $failing
 }
 
 report_endpoints before
@@ -368,143 +374,154 @@ while {[llength $pending]} {
   }
 }
 puts "eco: removed [llength $removed] cells that lost every load"
-# Index the rows and what stands in them near the aims
-# Each row segment keeps its occupied spans: fill, which a new cell may take,
-# and everything else, which it may not.
-set margin [expr {40 * [$tech getDbUnitsPerMicron]}]
-set window_left 1e12
-set window_bottom 1e12
-set window_right -1e12
-set window_top -1e12
-foreach name $new_names {
-  lassign $aim($name) x y
-  set window_left [expr {min($window_left, $x - $margin)}]
-  set window_bottom [expr {min($window_bottom, $y - $margin)}]
-  set window_right [expr {max($window_right, $x + $margin)}]
-  set window_top [expr {max($window_top, $y + $margin)}]
-}
-set rows {}
-set row_height 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] < $window_bottom || [$box yMin] > $window_top || [$box xMax] < $window_left || [$box xMin] > $window_right} {
-    continue
-  }
-  set key [$row getName]
-  set row_box($key) [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-  set row_orient($key) [$row getOrient]
-  set row_site($key) [[$row getSite] getWidth]
-  set row_height [expr {[$box yMax] - [$box yMin]}]
-  lappend rows_at([$box yMin]) $key
-  set spans($key) {}
-  lappend rows $key
-}
-set row_bottom [lindex [lsort -integer [array names rows_at]] 0]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] < $window_left || [$box xMin] > $window_right || [$box yMax] < $window_bottom || [$box yMin] > $window_top} {
-    continue
-  }
-  if {[info exists is_new([$inst getName])]} {
-    continue
-  }
-  set fill [string match FILLER* [[$inst getMaster] getName]]
-  set first [expr {$row_bottom + max(0, ([$box yMin] - $row_bottom) / $row_height) * $row_height}]
-  for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
-    if {![info exists rows_at($y)]} {
-      continue
-    }
-    foreach key $rows_at($y) {
-      lassign $row_box($key) row_left row_right
-      if {[$box xMin] < $row_right && [$box xMax] > $row_left} {
-        lappend spans($key) [list [$box xMin] [$box xMax] $fill [$inst getName]]
-      }
-    }
-  }
-}
-
+# Place cells at the nearest sites that hold fill or nothing, near their aims
+# Each row segment keeps its occupied spans: fill, which a cell may take, and
+# everything else, which it may not. Free sites cost nothing extra and fill
+# costs a little, so that sites freed by the removed cells are taken first.
+# No frozen cell moves. Returns the fill cells taken.
 proc row_distance {aim_y first second} {
   set first_y [expr {abs([lindex $::row_box($first) 2] - $aim_y)}]
   set second_y [expr {abs([lindex $::row_box($second) 2] - $aim_y)}]
   expr {$first_y < $second_y ? -1 : ($first_y > $second_y ? 1 : 0)}
 }
 
-# Place each new cell at the nearest sites that hold fill or nothing
-# Free sites cost nothing extra and fill costs a little, so that sites freed
-# by the removed cells are taken first. No frozen cell moves.
-set taken_fill {}
-foreach name $new_names {
-  set inst [$block findInst $name]
-  set width [[$inst getMaster] getWidth]
-  lassign $aim($name) aim_x aim_y
-  set best ""
-  set best_cost 1e18
-  foreach key [lsort -command [list row_distance $aim_y] $rows] {
-    lassign $row_box($key) row_left row_right row_y row_top
-    set dy [expr {abs(($row_y + $row_top) / 2 - $aim_y)}]
-    if {$dy > $margin / 2 || $dy >= $best_cost} {
-      break
-    }
-    if {$row_right < $aim_x - $margin / 2 || $row_left > $aim_x + $margin / 2} {
+proc place_cells {names} {
+  global block tech aim row_box
+  array unset row_box
+  set taken_fill {}
+  foreach name $names {
+    set placing($name) 1
+  }
+  set margin [expr {40 * [$tech getDbUnitsPerMicron]}]
+  set window_left 1e12
+  set window_bottom 1e12
+  set window_right -1e12
+  set window_top -1e12
+  foreach name $names {
+    lassign $aim($name) x y
+    set window_left [expr {min($window_left, $x - $margin)}]
+    set window_bottom [expr {min($window_bottom, $y - $margin)}]
+    set window_right [expr {max($window_right, $x + $margin)}]
+    set window_top [expr {max($window_top, $y + $margin)}]
+  }
+  set rows {}
+  set row_height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $window_bottom || [$box yMin] > $window_top || [$box xMax] < $window_left || [$box xMin] > $window_right} {
       continue
     }
-    set site $row_site($key)
-    set blocked {}
-    foreach span $spans($key) {
-      if {![lindex $span 2]} {
-        lappend blocked $span
+    set key [$row getName]
+    set row_box($key) [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    set row_orient($key) [$row getOrient]
+    set row_site($key) [[$row getSite] getWidth]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    lappend rows_at([$box yMin]) $key
+    set spans($key) {}
+    lappend rows $key
+  }
+  set row_bottom [lindex [lsort -integer [array names rows_at]] 0]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $window_left || [$box xMin] > $window_right || [$box yMax] < $window_bottom || [$box yMin] > $window_top} {
+      continue
+    }
+    if {[info exists placing([$inst getName])]} {
+      continue
+    }
+    set fill [string match FILLER* [[$inst getMaster] getName]]
+    set first [expr {$row_bottom + max(0, ([$box yMin] - $row_bottom) / $row_height) * $row_height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+      if {![info exists rows_at($y)]} {
+        continue
+      }
+      foreach key $rows_at($y) {
+        lassign $row_box($key) row_left row_right
+        if {[$box xMin] < $row_right && [$box xMax] > $row_left} {
+          lappend spans($key) [list [$box xMin] [$box xMax] $fill [$inst getName]]
+        }
       }
     }
-    set edge [expr {$row_left + max(0, int(ceil(($aim_x - $margin / 2 - $row_left) / double($site)))) * $site}]
-    set end [expr {min($row_right, $aim_x + $margin / 2)}]
-    foreach span [concat [lsort -integer -index 0 $blocked] [list [list $end $end 0 end]]] {
-      if {[lindex $span 0] > $end} {
+  }
+
+
+  # Place each cell at the nearest sites that hold fill or nothing
+  foreach name $names {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    lassign $aim($name) aim_x aim_y
+    set best ""
+    set best_cost 1e18
+    foreach key [lsort -command [list row_distance $aim_y] $rows] {
+      lassign $row_box($key) row_left row_right row_y row_top
+      set dy [expr {abs(($row_y + $row_top) / 2 - $aim_y)}]
+      if {$dy > $margin / 2 || $dy >= $best_cost} {
         break
       }
-      set gap_right [lindex $span 0]
-      if {$gap_right - $edge >= $width} {
-        set x [expr {min(max($aim_x - $width / 2, $edge), $gap_right - $width)}]
-        set x [expr {$row_left + int(ceil(($x - $row_left) / double($site))) * $site}]
-        if {$x + $width > $gap_right} {
-          set x [expr {$x - $site}]
-        }
-        if {$x >= $edge} {
-          set fill_width 0
-          foreach other $spans($key) {
-            if {[lindex $other 2] && [lindex $other 0] < $x + $width && [lindex $other 1] > $x} {
-              incr fill_width [expr {[lindex $other 1] - [lindex $other 0]}]
-            }
-          }
-          set cost [expr {abs($x + $width / 2 - $aim_x) + $dy + 0.2 * $fill_width}]
-          if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $key $x]
-          }
+      if {$row_right < $aim_x - $margin / 2 || $row_left > $aim_x + $margin / 2} {
+        continue
+      }
+      set site $row_site($key)
+      set blocked {}
+      foreach span $spans($key) {
+        if {![lindex $span 2]} {
+          lappend blocked $span
         }
       }
-      set edge [expr {max($edge, [lindex $span 1])}]
+      set edge [expr {$row_left + max(0, int(ceil(($aim_x - $margin / 2 - $row_left) / double($site)))) * $site}]
+      set end [expr {min($row_right, $aim_x + $margin / 2)}]
+      foreach span [concat [lsort -integer -index 0 $blocked] [list [list $end $end 0 end]]] {
+        if {[lindex $span 0] > $end} {
+          break
+        }
+        set gap_right [lindex $span 0]
+        if {$gap_right - $edge >= $width} {
+          set x [expr {min(max($aim_x - $width / 2, $edge), $gap_right - $width)}]
+          set x [expr {$row_left + int(ceil(($x - $row_left) / double($site))) * $site}]
+          if {$x + $width > $gap_right} {
+            set x [expr {$x - $site}]
+          }
+          if {$x >= $edge} {
+            set fill_width 0
+            foreach other $spans($key) {
+              if {[lindex $other 2] && [lindex $other 0] < $x + $width && [lindex $other 1] > $x} {
+                incr fill_width [expr {[lindex $other 1] - [lindex $other 0]}]
+              }
+            }
+            set cost [expr {abs($x + $width / 2 - $aim_x) + $dy + 0.2 * $fill_width}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $key $x]
+            }
+          }
+        }
+        set edge [expr {max($edge, [lindex $span 1])}]
+      }
     }
-  }
-  if {$best eq ""} {
-    error "eco: no room for $name within [expr {$margin / 2}] units of its aim"
-  }
-  lassign $best key x
-  set kept {}
-  foreach span $spans($key) {
-    lassign $span left right fill fill_name
-    if {$fill && $left < $x + $width && $right > $x} {
-      lappend taken_fill $fill_name
-      odb::dbInst_destroy [$block findInst $fill_name]
-      continue
+    if {$best eq ""} {
+      error "eco: no room for $name within [expr {$margin / 2}] units of its aim"
     }
-    lappend kept $span
+    lassign $best key x
+    set kept {}
+    foreach span $spans($key) {
+      lassign $span left right fill fill_name
+      if {$fill && $left < $x + $width && $right > $x} {
+        lappend taken_fill $fill_name
+        odb::dbInst_destroy [$block findInst $fill_name]
+        continue
+      }
+      lappend kept $span
+    }
+    lappend kept [list $x [expr {$x + $width}] 0 $name]
+    set spans($key) $kept
+    $inst setOrient $row_orient($key)
+    $inst setLocation $x [lindex $row_box($key) 2]
+    $inst setPlacementStatus PLACED
   }
-  lappend kept [list $x [expr {$x + $width}] 0 $name]
-  set spans($key) $kept
-  $inst setOrient $row_orient($key)
-  $inst setLocation $x [lindex $row_box($key) 2]
-  $inst setPlacementStatus PLACED
+  return $taken_fill
 }
+
+set taken_fill [place_cells $new_names]
 puts "eco: placed [llength $new_names] cells, taking [llength $taken_fill] fill cells"
 
 # Fill what the taken fill and the removed cells left open
@@ -525,9 +542,35 @@ check_fill
 set fill_after [fill_count]
 puts "eco: [expr {$fill_after - $fill_before}] fill cells added in the gaps"
 
-# Route the nets whose pins changed
-# Every net of a new cell, and every net that lost a load, is routed again
-# from scratch; the others keep their wires.
+# Route nets again from scratch, and return the router's violations
+# The other nets keep their wires.
+proc route_nets {names} {
+  global block reports
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco1.drc.rpt -verbose 1
+  detailed_route -check_only -output_drc $reports/eco1.drc.rpt
+  route_violations $reports/eco1.drc.rpt
+}
+
+# Write the views, and annotate the extracted wires
+proc write_views {} {
+  global results
+  write_db $results/final.odb
+  write_def $results/final.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+  extract_wires $results/final.spef
+  follow_tree
+  set_propagated_clock [all_clocks]
+}
+
+# Route every net of a new cell and every net that lost a load
 set reroute {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -542,30 +585,71 @@ foreach name $touched {
     lappend reroute $name
   }
 }
-global_route -start_incremental
-foreach name $reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco1.drc.rpt -verbose 1
-detailed_route -check_only -output_drc $reports/eco1.drc.rpt
-set violations [route_violations $reports/eco1.drc.rpt]
+set violations [route_nets $reroute]
 puts "eco: [llength $reroute] nets routed again, $violations router violations"
+write_views
 
-# Write the views
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
-extract_wires $results/final.spef
-follow_tree
-set_propagated_clock [all_clocks]
-report_endpoints after
+# Repair hold at the changed registers
+# A register whose hold slack at a corner lies below ECO_HOLD_MARGIN ps (0
+# unless given) gets a buffer in front of its data pin, one a round, placed
+# and routed as the patch's cells. Frozen cells are not changed.
+set hold_margin [setting ECO_HOLD_MARGIN 0.0]
+set hold_buffers {}
+for {set round 1} {$round <= 6} {incr round} {
+  set short {}
+  foreach endpoint $eco_endpoints {
+    lassign $endpoint kind name pin
+    set object [get_pins $name/$pin]
+    foreach corner [corner_names] {
+      set hold [get_property [lindex [find_timing_paths -to $object -path_delay min -corner $corner] 0] slack]
+      if {$hold < $hold_margin} {
+        lappend short [list $name $pin]
+        break
+      }
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  set names {}
+  set nets {}
+  foreach item $short {
+    lassign $item name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    set input [$iterm getNet]
+    set buffer_name "eco1_hold_[llength $hold_buffers]"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_net"]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set is_new($buffer_name) 1
+    set aim($buffer_name) [cell_center [$block findInst $name]]
+    lappend hold_buffers $buffer_name
+    lappend names $buffer_name
+    lappend nets [$input getName] [$output getName]
+  }
+  global_connect
+  set taken_fill [concat $taken_fill [place_cells $names]]
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+  set violations [route_nets $nets]
+  foreach net $nets {
+    if {$net ni $reroute} {
+      lappend reroute $net
+    }
+  }
+  puts "eco: hold round $round: [llength $names] buffers, $violations router violations"
+  write_views
+}
+set fill_after [fill_count]
+set failing [report_endpoints after]
 report_stage final
 set handle [open $reports/eco1.changes.txt w]
-puts $handle "cells_added [llength $added]"
+puts $handle "cells_added [expr {[llength $added] + [llength $hold_buffers]}]"
+puts $handle "hold_buffers [llength $hold_buffers]"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "fill_taken [llength $taken_fill]"
 puts $handle "fill_added [expr {$fill_after - $fill_before}]"
@@ -582,4 +666,16 @@ close $handle
 puts "eco: done in [expr {[clock seconds] - $start_time}] s"
 if {$violations} {
   error "eco: $violations router violations"
+}
+
+# Stop where a changed path or the design fails
+# The stage repairs hold alone. Setup could only be mended by resizing or
+# buffering the patch's cells, which neither grade needed.
+if {[llength $failing]} {
+  error "eco: changed paths fail: [join $failing {; }]"
+}
+foreach corner [corner_names] {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+    error "eco: the design fails timing at $corner after the ECO"
+  }
 }
