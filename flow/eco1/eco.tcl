@@ -202,24 +202,30 @@ foreach name $new_names {
 # A frozen driver's own net may run to a far corner of the macro, and a new
 # load there would slow the driver's frozen paths. The tree is the root
 # signal's, through buffers and inverters, and only its nets of the reused
-# net's polarity are taken. This runs
-# before the sweep, so that buffers which fed the replaced logic serve the
-# new logic and stay.
+# net's polarity are taken. This runs before the sweep, so that buffers which
+# fed the replaced logic serve the new logic and stay.
+proc copy_flip {inst} {
+  if {[info exists ::is_new([$inst getName])]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return 0
+  }
+  if {[string match INV* $master]} {
+    return 1
+  }
+  return ""
+}
+
 proc buffer_tree {net} {
   set tree [list [list $net 0]]
   for {set index 0} {$index < [llength $tree] && [llength $tree] < 500} {incr index} {
     lassign [lindex $tree $index] current inverted
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || [info exists ::is_new([$inst getName])]} {
-        continue
-      }
-      if {[string match BUF* $master]} {
-        set flip 0
-      } elseif {[string match INV* $master]} {
-        set flip 1
-      } else {
+      set flip [copy_flip $inst]
+      if {![$iterm isInputSignal] || $flip eq ""} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -242,15 +248,11 @@ proc tree_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [info exists ::is_new([$driver getName])]} {
+    if {$driver eq ""} {
       break
     }
-    set master [[$driver getMaster] getName]
-    if {[string match BUF* $master]} {
-      set flip 0
-    } elseif {[string match INV* $master]} {
-      set flip 1
-    } else {
+    set flip [copy_flip $driver]
+    if {$flip eq ""} {
       break
     }
     set input [[$driver findITerm A] getNet]
