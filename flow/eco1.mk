@@ -57,11 +57,16 @@ $(ECO1_BUILD)/diff/changed.txt: $(ECO1_BUILD)/stamps/changed.sha
 	$(call changed_endpoints,$(@D)/compare,$(TOP_BUILD)/synth/synth.v,$(ECO1_BUILD)/synth/synth.v,ddp,$(LIBS_SS) $(ECO1_MACRO_LIBS),clk fclk,$@)
 	@cat $@
 
-# Patch: the patched logic in front of the changed endpoints
-$(ECO1_BUILD)/diff/edits.tcl: $(ECO1_BUILD)/diff/changed.txt scripts/eco_diff.py
+# Patch: the patched logic in front of the changed endpoints, on the frozen
+# layout's nets
+$(ECO1_BUILD)/stamps/diff.sha: $(ECO1_BUILD)/diff/changed.txt $(TOP_BUILD)/final.odb FORCE
+	@$(HASH) $@ $(ECO1_BUILD)/diff/changed.txt $(TOP_BUILD)/synth/synth.v $(ECO1_BUILD)/synth/synth.v $(TOP_BUILD)/final.v \
+		scripts/eco_diff.py
+
+$(ECO1_BUILD)/diff/edits.tcl: $(ECO1_BUILD)/stamps/diff.sha
 	$(PYTHON) scripts/eco_diff.py --frozen $(TOP_BUILD)/synth/synth.v --patched $(ECO1_BUILD)/synth/synth.v \
-		--changed $< $(foreach lib,$(LIBS_SS),--lib $(lib)) $(foreach lib,$(ECO1_MACRO_LIBS),--macro-lib $(lib)) \
-		--edits $@.tmp --report $(@D)/diff.txt
+		--layout $(TOP_BUILD)/final.v --changed $(ECO1_BUILD)/diff/changed.txt $(foreach lib,$(LIBS_SS),--lib $(lib)) \
+		$(foreach lib,$(ECO1_MACRO_LIBS),--macro-lib $(lib)) --edits $@.tmp --report $(@D)/diff.txt
 	mv $@.tmp $@
 
 eco1-diff: $(ECO1_BUILD)/diff/edits.tcl

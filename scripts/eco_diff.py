@@ -3,20 +3,22 @@
 
 The endpoints whose function differs between the frozen design's netlist and
 the patched one come from an equivalence run of the two (a list of register
-data inputs and output ports). Each net of both netlists gets a structure
+data inputs and output ports). Each net of the netlists gets a structure
 number that is equal exactly when the logic in front of it is built from the
-same cells, pins and leaves (register outputs by register name, input ports,
-macro outputs).
+same cell functions, pins and leaves (register outputs by register name,
+input ports, macro outputs), with buffers taken as wire and pairs of
+inverters cancelled, so that drive strengths and the layout's buffering do
+not count.
 
 The patch is the patched netlist's logic in front of the changed endpoints,
-down to the first net whose structure the frozen netlist already has. Those
-nets are reused through their driver's instance and pin, which the routed
-database keeps. The script writes the patch as Tcl lists for the layout's
-ECO stage, and a report of the changed endpoints, the gates added and the
-frozen gates that the patch leaves without a load.
+down to the first net whose structure the frozen routed layout already has.
+Those layout nets are reused by name. The script writes the patch as Tcl
+lists for the layout's ECO stage, and a report of the changed endpoints, the
+gates added and the frozen gates that the patch leaves without a load.
 
     eco_diff.py --frozen build/ddp/synth/synth.v --patched build/ddp_eco1/synth/synth.v
-        --changed changed.txt --lib build/lib/AO_RVT_SS.lib ... --edits edits.tcl --report diff.txt
+        --layout build/ddp/final.v --changed changed.txt --lib build/lib/AO_RVT_SS.lib ...
+        --edits edits.tcl --report diff.txt
 """
 
 import argparse
@@ -107,11 +109,17 @@ def register_name(instance):
     return REGISTER_SUFFIX.sub("", instance)
 
 
+def cell_function(cell):
+    """A kit cell's function, without its drive strength and threshold flavour."""
+    return re.sub(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$", "", cell)
+
+
 class Netlist:
     """A netlist with its drivers, loads and structure numbers."""
 
-    def __init__(self, path, cells, numbers):
+    def __init__(self, path, cells, numbers, keys):
         self.path = path
+        self.keys = keys
         self.ports, self.instances = read_netlist(path)
         self.cells = cells
         self.numbers = numbers
@@ -157,7 +165,7 @@ class Netlist:
                 continue
             key = self.leaf_key(current)
             if key is not None:
-                self.structure[current] = self.numbers.setdefault(key, len(self.numbers))
+                self.structure[current] = self.intern(key)
                 stack.pop()
                 continue
             instance, pin = self.driver[current]
@@ -168,10 +176,25 @@ class Netlist:
             if missing:
                 stack.extend(missing)
                 continue
-            key = ("gate", cell, pin, tuple((name, self.structure[value]) for name, value in inputs))
-            self.structure[current] = self.numbers.setdefault(key, len(self.numbers))
+            function = cell_function(cell)
+            if function == "BUF":
+                number = self.structure[inputs[0][1]]
+            elif function == "INV" and self.keys[self.structure[inputs[0][1]]][0] == "not":
+                number = self.keys[self.structure[inputs[0][1]]][1]
+            elif function == "INV":
+                number = self.intern(("not", self.structure[inputs[0][1]]))
+            else:
+                number = self.intern(("gate", function, pin, tuple((name, self.structure[value])
+                                                                   for name, value in inputs)))
+            self.structure[current] = number
             stack.pop()
         return self.structure[net]
+
+    def intern(self, key):
+        if key not in self.numbers:
+            self.numbers[key] = len(self.keys)
+            self.keys.append(key)
+        return self.numbers[key]
 
     def leaf_key(self, net):
         if re.fullmatch(r"\d+'b[01]", net):
@@ -207,6 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--patched", required=True)
+    parser.add_argument("--layout", required=True, help="netlist of the frozen routed layout")
     parser.add_argument("--lib", action="append", required=True, help="kit Liberty")
     parser.add_argument("--macro-lib", action="append", default=[], help="Liberty of a macro")
     parser.add_argument("--changed", required=True,
@@ -220,10 +244,13 @@ def main():
     KIT_CELLS.update(cells)
     cells.update(read_liberty(args.macro_lib))
     numbers = {}
+    keys = []
     print(f"eco_diff: reading {args.frozen}")
-    frozen = Netlist(args.frozen, cells, numbers)
+    frozen = Netlist(args.frozen, cells, numbers, keys)
     print(f"eco_diff: reading {args.patched}")
-    patched = Netlist(args.patched, cells, numbers)
+    patched = Netlist(args.patched, cells, numbers, keys)
+    print(f"eco_diff: reading {args.layout}")
+    layout = Netlist(args.layout, cells, numbers, keys)
 
     # Compare the endpoints
     frozen_ends = frozen.endpoints()
@@ -255,13 +282,20 @@ def main():
         sys.exit(f"eco_diff: endpoints listed as changed have the same structure in both netlists: {same}")
     print(f"eco_diff: {len(changed)} of {len(frozen_ends)} endpoints changed")
 
-    # Nets of the frozen netlist by structure, for reuse
+    # Nets of the frozen netlist and of its layout by structure, for reuse
+    # The layout's repair buffered, resized and restructured some logic, so
+    # only a layout net whose own logic has the patch's structure is reused,
+    # with buffers taken as wire and pairs of inverters cancelled. Nets that
+    # a cell drives come before port nets, which keep their input buffers.
     for net in list(frozen.driver):
         frozen.number(net)
     frozen_by_number = {}
     for net, number in frozen.structure.items():
         if net in frozen.driver:
             frozen_by_number.setdefault(number, net)
+    layout_by_number = {}
+    for net in sorted(layout.driver, key=lambda name: (layout.driver[name][0] == "", name)):
+        layout_by_number.setdefault(layout.number(net), net)
 
     # Gates of the patch, from each changed endpoint back to known structure
     new_gates = []
@@ -275,11 +309,11 @@ def main():
             continue
         seen.add(net)
         number = patched.number(net)
-        if number in frozen_by_number:
-            reused[net] = frozen_by_number[number]
+        if number in layout_by_number:
+            reused[net] = layout_by_number[number]
             continue
         if patched.leaf_key(net) is not None:
-            sys.exit(f"eco_diff: leaf {net} of the patched netlist has no match in the frozen one")
+            sys.exit(f"eco_diff: leaf {net} of the patched netlist has no match in the layout")
         instance, pin = patched.driver[net]
         if instance not in [gate for gate, _ in new_gates]:
             new_gates.append((instance, patched.instances[instance][0]))
@@ -294,16 +328,13 @@ def main():
         """A patched net as the layout finds it."""
         if net in new_nets:
             return f"new {new_nets[net]}"
-        frozen_net = reused[net]
-        instance, pin = frozen.driver[frozen_net]
-        if instance == "":
-            return f"port {{{pin}}}"
-        return f"pin {{{instance}}} {pin}"
+        return f"net {{{reused[net]}}}"
 
     # Frozen gates that lose every load
     live = set()
     kept_roots = [frozen_ends[key][2] for key in frozen_ends if key not in set(changed)]
-    kept_roots += list(reused.values())
+    kept_roots += [frozen_by_number[patched.number(net)] for net in reused
+                   if patched.number(net) in frozen_by_number]
     stack = list(kept_roots)
     while stack:
         net = stack.pop()
@@ -360,7 +391,7 @@ def main():
     counts = Counter(cell for _, cell in new_gates)
     report.append(f"gates added: {len(new_gates)}")
     report += [f"  {cell} {count}" for cell, count in sorted(counts.items())]
-    report.append(f"frozen nets reused as inputs of the patch: {len(set(reused.values()))}")
+    report.append(f"layout nets reused as inputs of the patch: {len(set(reused.values()))}")
     dead_counts = Counter(frozen.instances[instance][0] for instance in dead)
     report.append(f"frozen gates left without a load: {len(dead)}")
     report += [f"  {cell} {count}" for cell, count in sorted(dead_counts.items())]

@@ -39,6 +39,13 @@ proc patch_net {reference} {
       }
       return $net
     }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the layout has no net $name"
+      }
+      return $net
+    }
     pin {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
@@ -202,7 +209,8 @@ foreach name $new_names {
 # A frozen driver's own net may run to a far corner of the macro, and a new
 # load there would slow the driver's frozen paths. The tree is the root
 # signal's, through buffers and inverters, and only its nets of the reused
-# net's polarity are taken. This runs before the sweep, so that buffers which
+# net's polarity are taken, never a port's own net, which keeps its input
+# buffer as the only load. This runs before the sweep, so that buffers which
 # fed the replaced logic serve the new logic and stay.
 proc copy_flip {inst} {
   if {[info exists ::is_new([$inst getName])]} {
@@ -300,6 +308,9 @@ foreach inst $added {
       }
     }
     foreach candidate $candidates {
+      if {[llength [$candidate getBTerms]]} {
+        continue
+      }
       set source [net_source $candidate]
       if {![llength $source]} {
         continue
