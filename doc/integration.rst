@@ -781,33 +781,38 @@ later.
      - Setup, 1.2 GHz
      - Hold, 1.2 GHz
    * - ``ahb_hwdata``
-     - -534.1 to +4.8 ps
-     - -9.1 to +5.2 ps
-     - -520.1 to +8.4 ps
-     - -24.5 to +7.6 ps
+     - -612.2 to 0.0 ps
+     - -14.8 to +3.1 ps
+     - -652.1 to +8.4 ps
+     - -20.6 to +8.7 ps
    * - ``ahb_haddr``
-     - -164.8 to 0.0 ps
-     - -26.5 to 0.0 ps
-     - -164.9 to 0.0 ps
-     - -28.4 to 0.0 ps
+     - -161.8 to 0.0 ps
+     - -24.3 to 0.0 ps
+     - -177.5 to 0.0 ps
+     - -29.2 to 0.0 ps
    * - ``ahb_hsize``
-     - -121.7 to 0.0 ps
-     - -18.8 to 0.0 ps
-     - -131.4 to 0.0 ps
-     - -22.2 to 0.0 ps
+     - -122.7 to 0.0 ps
+     - -19.3 to 0.0 ps
+     - -148.1 to 0.0 ps
+     - -24.2 to 0.0 ps
    * - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``
-     - -89.1 to 0.0 ps
-     - -11.2 to 0.0 ps
-     - -123.7 to 0.0 ps
-     - -12.7 to 0.0 ps
+     - -98.3 to 0.0 ps
+     - -12.6 to 0.0 ps
+     - -140.7 to 0.0 ps
+     - -14.4 to 0.0 ps
    * - ``ahb_hwrite``
      - none
      - none
-     - 0.0 to +1.4 ps
-     - 0.0 to +1.3 ps
+     - -2.3 to 0.0 ps
+     - -2.0 to 0.0 ps
    * - ``load_valid``
-     - -2.5 to 0.0 ps
-     - -2.2 to 0.0 ps
+     - -2.4 to 0.0 ps
+     - -1.9 to 0.0 ps
+     - none
+     - none
+   * - ``scan_in``
+     - 0.0 to +1.3 ps
+     - 0.0 to +1.2 ps
      - none
      - none
 
@@ -820,35 +825,35 @@ later.
      - Latest, 1.2 GHz
      - Earliest, 1.2 GHz
    * - ``ahb_hresp``
-     - 0.0 to +31.0 ps
-     - 0.0 to +28.5 ps
-     - 0.0 to +32.8 ps
-     - 0.0 to +26.9 ps
+     - 0.0 to +17.1 ps
+     - 0.0 to +15.5 ps
+     - 0.0 to +37.4 ps
+     - 0.0 to +31.1 ps
    * - ``ahb_hrdata``
-     - -3.2 to +10.2 ps
-     - -3.1 to +9.4 ps
-     - -3.1 to +7.8 ps
-     - -2.8 to +7.0 ps
+     - -3.0 to +10.9 ps
+     - -2.9 to +10.0 ps
+     - -3.1 to +5.8 ps
+     - -2.7 to +5.3 ps
    * - ``ahb_hreadyout``
-     - 0.0 to +1.2 ps
-     - 0.0 to +1.1 ps
-     - -9.9 to 0.0 ps
-     - -8.7 to 0.0 ps
-   * - ``load_ready``
-     - 0.0 to +11.7 ps
      - none
-     - 0.0 to +16.0 ps
+     - none
+     - -12.6 to 0.0 ps
+     - -11.4 to 0.0 ps
+   * - ``load_ready``
+     - 0.0 to +14.8 ps
+     - none
+     - 0.0 to +20.9 ps
      - none
    * - ``scan_out``
-     - 0.0 to +2.7 ps
-     - 0.0 to +2.4 ps
-     - 0.0 to +5.3 ps
-     - 0.0 to +5.2 ps
+     - 0.0 to +3.3 ps
+     - 0.0 to +3.0 ps
+     - 0.0 to +6.1 ps
+     - 0.0 to +5.8 ps
 
 The write data now feeds the refusal logic in the first cycle of the data
 phase, so the AHB inputs must meet the tighter setup figures of the revision 2
 models. The largest move is the setup figure of ``ahb_hwdata``, which is
-534 ps earlier at SS at 1.0 GHz and 520 ps earlier at 1.2 GHz. The moves at TT
+612 ps earlier at SS at 1.0 GHz and 652 ps earlier at 1.2 GHz. The moves at TT
 and FF lie within the ranges of SS. The port budgets of the SDC are unchanged
 (1.0 ns on ``ahb_*``), and revision 2 meets them.
 
