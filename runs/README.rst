@@ -259,8 +259,30 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 2,808.1 and 8,358.4 um2 of cells
+   * - ``r15_eco1``
+     - 18bfee5 (working tree)
+     - top ECO, 1.0 GHz and 1.2 GHz
+     - first record runs: 1.0 GHz failed equiv, gatesim and electrical (a
+       reused net of the opposite value, port nets tapped); the grade passed
+     - +98.2 and +55.9 ps
+     - 0
+     - +6.2 and +11.0 ps
+     - 0
+     - 0
+     -
+   * - ``r15_eco1``
+     - 58750f2
+     - top ECO, 1.0 GHz and 1.2 GHz
+     - record runs of the fixed ECO on the working build
+     - +98.2 and +55.9 ps
+     - 0
+     - +6.1 and +11.0 ps
+     - 0
+     - 0
+     - 8,196.8 and 8,360.8 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
 from the routed layouts of run ``r13_clock``, and ``ddp-1200_layout.png`` and
 ``ddp_tile-1200_layout.png`` from those of the 1.2 GHz grade in run
-``r14_grade``.
+``r14_grade``. ``ddp_eco1_change.png`` shows the cells that ECO 1 added and
+removed at 1.0 GHz (run ``r15_eco1``).
