@@ -54,10 +54,11 @@ On the layout signed off at commit a4abcf8 it ends with:
 The stream is credited (Chambal-DDP interface, section Voxel stream). The west
 buffer of each tile holds WEST_DEPTH = 8 beats and grants them as credits after
 reset, one pulse on ``west_credit`` a cycle, starting GRANT_DELAY = 16 cycles
-after the tile's own reset ends. At the pins the first pulse appears on the 23rd
-``clk`` edge after ``rst_n`` rises. The east side starts with no credit. The
-credit loop between two neighbours takes six cycles, which the eight entries
-cover, so abutted macros pass a beat in every cycle.
+after the tile's own reset ends. At the pins the first pulse is driven by the
+22nd ``clk`` edge after ``rst_n`` rises, so the neighbour takes it on the 23rd.
+The east side starts with no credit. The credit loop between two neighbours
+takes six cycles, which the eight entries cover, so abutted macros pass a beat
+in every cycle.
 
 The releases of ``rst_n`` at the pins of two neighbours must lie within 12
 ``clk`` cycles of each other. The grant delay is sized for that difference, so
@@ -68,7 +69,8 @@ The first macro of an array takes its west stream from the chip's voxel source,
 and the last one drives the chip's sink. Both follow the same credit protocol.
 The source starts with no credit and sends only against pulses on
 ``west_credit``, and the sink returns one pulse on ``east_credit`` for each beat
-that it takes.
+that it takes. The eastern neighbour may grant at most 15 credits beyond the
+beats that it has received (a macro grants 8).
 
 Port budgets
 ------------
@@ -398,10 +400,10 @@ Load order
 
 A load for a feeder whose table is still in use waits at the head of the load
 path and holds every load behind it. Tiles finish a slice in order from tile 0,
-so send the loads of the next slice in feeder order, feeder 0 first. Loads in
-another order give the same voxels, but the path stalls until each table is
-free. The sixteen macros have separate load ports and can be loaded at the same
-time.
+so send the loads of the next slice in feeder order, feeder 0 first. In another
+order the macro can stop until a core reset, because a load that waits at the
+head for a table that frees only after a load behind it never starts. The
+sixteen macros have separate load ports and can be loaded at the same time.
 
 After a reset
 ~~~~~~~~~~~~~

@@ -139,14 +139,16 @@ pulse on ``west_credit``, for each beat that leaves its buffer.
    * - ``west_row``
      - 1 on the first beat of a voxel row
 
-After the core reset ends, the macro sends eight pulses on ``west_credit``, one a
-cycle. Each tile starts its grant GRANT_DELAY = 16 cycles after its own reset
+After the core reset ends, the macro sends eight pulses on ``west_credit``, one
+a cycle. Each tile starts its grant GRANT_DELAY = 16 cycles after its own reset
 ends, which is two synchronizer edges and three reset pipeline stages after
-``rst_n`` rises at the pins, so the first pulse appears at the pins on the 23rd
-``clk`` edge after ``rst_n`` rises. A neighbour must be out of reset by then. The east side starts with no
-credit and sends only against pulses on ``east_credit``. Beats leave the east
-pins in the order in which they entered, each with its ``west_row`` marker as
-``east_row``, and with the eight views added.
+``rst_n`` rises at the pins. The first pulse is therefore driven by the 22nd
+``clk`` edge after ``rst_n`` rises, and the neighbour takes it on the 23rd. A
+neighbour must be out of reset by then. The east side starts with no credit and
+sends only against pulses on ``east_credit``. The eastern neighbour may grant
+at most 15 credits beyond the beats that it has received (a macro grants 8).
+Beats leave the east pins in the order in which they entered, each with its
+``west_row`` marker as ``east_row``, and with the eight views added.
 
 A tile starts a row at each beat marked ``west_row`` and takes the row's
 parameters from its feeder. If they are not there yet, the beat waits in the
@@ -154,11 +156,12 @@ buffer and the credit loop holds back the sender. A marker that arrives before
 the row's ``param_length`` beats have passed, or a beat without a marker after
 they have passed, sets the tile's ROW_ERROR flag. The tile then starts the new
 row at the marker, or continues the old row's edges past its length. A stream
-that sets ROW_ERROR breaks the view: its voxels, the end of the view and the
-reads that follow are undefined (the last row may never report its end, and
-beats past it may read a table that is being reloaded). You must reset the core
-and load again. Beats that arrive before the first row marker after reset pass
-through unchanged, each setting ROW_ERROR.
+that sets ROW_ERROR breaks the view, and you must reset the core and load
+again. Its voxels, the end of the view, the reads that follow and, until that
+reset, the table state, LOAD_COUNT and flags of the tile's feeder are undefined
+(the last row may never report its end, and beats past it may read a table that
+is being reloaded). Beats that arrive before the first row marker after reset
+pass through unchanged, each setting ROW_ERROR.
 
 Detector load
 -------------
@@ -196,7 +199,10 @@ two-cycle ERROR response instead in these cases:
 
 - ``ahb_hsize`` is not 2 (word), or ``ahb_haddr[1:0]`` is not 0;
 - the address is not in the register map;
-- the core domain is in reset, or enters reset before the access completes;
+- the core domain is in reset. After ``rst_n`` falls, the slave drives ERROR
+  from the third ``fclk`` edge; an access whose OKAY it drives on the second
+  edge completes with OKAY, and the reset clears what it wrote (specification,
+  section Resets);
 - the access is a write to CHANNELS or GEOMETRY with a value outside its
   range (section Registers).
 
@@ -330,6 +336,13 @@ one of 0x0000_0801 has N = 1 and is taken.
 A flag in FLAGS is set by its event and cleared by writing 1 to it. An event in
 the same cycle as the clearing write wins.
 
+A load counts as completed when the words of its beat marked ``load_last`` are
+written, whether or not it sets LOAD_ERROR.
+
+After a core reset, write CHANNELS and GEOMETRY before the feeder's first load.
+A load at their reset values is not allowed and can hold the load path until a
+core reset.
+
 LOAD_ENABLE is cleared by either reset. While it is 0 the load port takes no
 beat. After a reset you read LOAD_COUNT and FLAGS, set LOAD_ENABLE, and send
 again from its first beat every load that the count does not show as completed.
@@ -366,6 +379,9 @@ When requests meet
        or loading one.
    * - A register write to a feeder while its view runs
      - The write lands in the view register and takes effect at the next load.
+   * - A register write to a feeder in the cycle in which its load starts
+     - Each field of the write may take effect with this load or with the
+       next.
    * - An AHB access while the core domain is in reset
      - ERROR response; no register changes.
    * - An AHB access in flight when ``frst_n`` falls

@@ -271,10 +271,12 @@ What each reset does alone:
      - Effect
    * - ``rst_n`` alone
      - Every core register returns to its reset value, tables become free and
-       every accepted load is lost. On the fabric side, ``load_ready`` falls and
-       the AHB slave answers ERROR to every access from the second ``fclk`` edge
-       after ``rst_n`` falls until the second ``fclk`` edge after the core has
-       left reset. Beats accepted in that window are dropped.
+       every accepted load is lost. On the fabric side, ``load_ready`` is low
+       from the second ``fclk`` edge after ``rst_n`` falls, and the slave
+       drives ERROR from the third, until the second ``fclk`` edge after the
+       core has left reset. An access whose OKAY the slave drives on the
+       second edge completes with OKAY, and the reset clears what it wrote.
+       Beats accepted in that window are dropped.
    * - ``frst_n`` alone
      - The fabric side returns to reset. On the core side the load FIFO and the
        dispatcher are emptied, a feeder that was loading returns its table to
@@ -619,5 +621,3 @@ Regenerate that file whenever you change the arithmetic.
      - AHB-Lite slave
    * - No FIFO is written when full or read when empty
      - load FIFO, tile and feeder queues
-   * - No credit counter exceeds the depth of the queue that it counts
-     - tile
