@@ -78,14 +78,34 @@ set_load 4 $data_outputs
 # of a register-to-register path that lies outside the tile, counted from the
 # mean clock arrival at the tile's registers.
 #
-# Voxel stream (west_*, east_*). In the macro the tiles abut west to east, so
-# tile k's east pins touch tile k+1's west pins with no wire between them. At
-# the macro's edges the stream passes one buffer (about 30 ps at SS with its
-# wire) between a tile and the macro pin, whose own budget is 350 ps. A west
-# input therefore arrives at 350 + 30 = 380 ps, rounded up to 400 ps. The
-# matching east output must reach the pin by 400 ps, which is an output delay
-# of 1000 - 400 = 600 ps. The macro's east pin then sees the beat at 430 ps,
-# inside its 1000 - 350 = 650 ps.
+# Voxel stream (west_*, east_*). In the macro the tiles stand in a row with a
+# channel of 9.936 um between neighbours, kept free for repair buffers, and
+# tile k's east pins face tile k+1's west pins across it at the same offsets.
+# At the slow corner the part of such a link that lies outside both tiles is:
+# - one repair buffer in the channel with the route across it, 45 ps. The
+#   macro's edge buffers that drive tile 0's west pins take up to 40.9 ps with
+#   their wire, and the route across the channel alone takes under 1 ps;
+# - the skew between the clock pins of the two tiles, 40 ps: the latest late
+#   arrival at one pin less the earliest early arrival at the other, with no
+#   credit for the part of the trunk that the two share. The 5% derates on the
+#   trunk, about 200 ps from the clk pin to a tile's clock pin, spread one
+#   pin's arrivals by up to 27 ps, and the trunk's routing can move one tile's
+#   pin against its neighbour's by up to 10 ps from one layout to the next.
+# That is 85 ps in all.
+# At the macro's west edge a stream input passes one such buffer from the
+# macro pin, whose budget is 350 ps, so it arrives at 395 ps, rounded up to
+# 400 ps. Inside the macro the input arrives at the same 400 ps if the
+# neighbour's east output reaches its pin by 400 - 85 = 315 ps: an output
+# delay of the period less 315 ps, 685 ps at 1.0 GHz and 518 ps at 1.2 GHz.
+# The last tile's east output then reaches the macro's east pin by about
+# 315 + 45 = 360 ps, inside the period less that pin's 350 ps at both grades.
+#
+# Hold of the stream at the fast corner: the launching tile can be clocked up
+# to 30 ps before the capturing one (one pin's arrivals spread by up to 17 ps,
+# and the trunk's routing up to 10 ps). A channel need not hold a buffer, and
+# its route adds under 1 ps, so neither is counted. A tile holds its stream
+# outputs for those 30 ps after its mean clock arrival (output delay -min of
+# -30 ps), so that a stream input keeps a hold budget of 0 ps.
 #
 # Feeder links (request_*, reply_*, param_*, view_done) and rst_n. The feeder
 # registers and the reset pipeline sit 20 to 40 um north of the tile across the
@@ -99,21 +119,39 @@ set_load 4 $data_outputs
 # the top's shift budget of 3000 ps at the macro pins plus 500 ps to cross the
 # top, 3500 ps in all.
 #
-# Hold budgets are 0 ps on every port, the earliest that a register next to the
-# tile can change its output.
+# Hold budgets of the other ports are 0 ps, the earliest that a register next
+# to the tile can change its output.
+set stream_outside 85
+set stream_input 400
+set stream_output [expr {$core_period - ($stream_input - $stream_outside)}]
+set stream_hold_skew 30
+
+# The tile's layout of both grades was built with the stream budgets that
+# these replace: an input delay of 400 ps, an output delay of 600 ps and 0 ps
+# of hold on every stream port. Its synthesis and layout stages set
+# DDP_FROZEN_STREAM to 1, so that make rebuilds that layout byte for byte.
+# Sign-off, the tile's timing views and the project's checks read the budgets
+# above.
+if {[info exists ::env(DDP_FROZEN_STREAM)] && $::env(DDP_FROZEN_STREAM) eq "1"} {
+    set stream_output 600
+    set stream_hold_skew 0
+}
 set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 3500 $data_inputs
     set_output_delay {*}$outside -max 3500 $data_outputs
+    set_input_delay {*}$outside -min 0 $data_inputs
+    set_output_delay {*}$outside -min 0 $data_outputs
 } else {
     set stream_inputs [tile_ports west_valid west_row west_data* east_credit]
     set stream_outputs [tile_ports west_credit east_valid east_row east_data*]
     set link_inputs [tile_ports rst_n scan_in* request_credit* reply_* param_valid param_origin* param_scale* param_weight* param_length* param_last]
     set link_outputs [tile_ports scan_out* request_valid* request_index* param_credit view_done row_error]
-    set_input_delay {*}$outside -max 400 $stream_inputs
-    set_output_delay {*}$outside -max 600 $stream_outputs
+    set_input_delay {*}$outside -max $stream_input $stream_inputs
+    set_output_delay {*}$outside -max $stream_output $stream_outputs
     set_input_delay {*}$outside -max 250 $link_inputs
     set_output_delay {*}$outside -max 250 $link_outputs
+    set_input_delay {*}$outside -min 0 $data_inputs
+    set_output_delay {*}$outside -min 0 $link_outputs
+    set_output_delay {*}$outside -min [expr {-$stream_hold_skew}] $stream_outputs
 }
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -min 0 $data_outputs

@@ -9,16 +9,21 @@ TILE_FILES = $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN) files)
 TILE_INCLUDE = $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN) inc)
 ABSTRACT_SOURCE ?= final
 
+# Stream budgets of the layout: its synthesis and layout stages keep those
+# that built the tile's layout, and its views and sign-off read the SDC's own
+# (constraints/ddp_tile.sdc, Port budgets)
+TILE_LAYOUT_BUDGETS := DDP_FROZEN_STREAM=1
+
 # Environment of every layout stage
 TILE_ENV = DESIGN_NAME=ddp_tile \
 	RESULTS_DIR=$(TILE_BUILD) \
 	REPORTS_DIR=$(TILE_BUILD)/reports \
 	NETLIST=$(TILE_BUILD)/synth/synth.v \
 	SDC_FILE=$(TILE_SDC) \
-	LIB_FILES="$(LIBS_SS)"
+	LIB_FILES="$(LIBS_SS)" $(TILE_LAYOUT_BUDGETS)
 
 # Synthesis
-TILE_SYNTH_ENV = SYNTH_TOP=ddp_tile SYNTH_FILES="$(TILE_FILES)" SYNTH_INCLUDE="$(TILE_INCLUDE)" \
+TILE_SYNTH_ENV = $(TILE_LAYOUT_BUDGETS) SYNTH_TOP=ddp_tile SYNTH_FILES="$(TILE_FILES)" SYNTH_INCLUDE="$(TILE_INCLUDE)" \
 	SYNTH_LIBS="$(LIBS_SS)" SYNTH_SDC=$(TILE_SDC) \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_TILE_DONT_USE)" SYNTH_EFFORT=$(SYNTH_TILE_EFFORT)
 
@@ -116,7 +121,7 @@ $(TILE_BUILD)/stamps/abstract.sha: $(TILE_BUILD)/$(ABSTRACT_SOURCE).odb FORCE | 
 $(TILE_ABSTRACT)/ddp_tile_%.lib: $(TILE_BUILD)/stamps/abstract.sha
 	@mkdir -p $(@D) $(TILE_BUILD)/logs
 	@echo "abstract of ddp_tile at $*, log in $(TILE_BUILD)/logs/abstract_$*.log"
-	$(TILE_ENV) LIB_FILES="$(LIBS_$*)" CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) DDP_NO_DRIVERS=1 \
+	$(TILE_ENV) LIB_FILES="$(LIBS_$*)" CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) DDP_NO_DRIVERS=1 DDP_FROZEN_STREAM=0 \
 	$(call run_layout,flow/ddp_tile/abstract.tcl,$(TILE_BUILD)/logs/abstract_$*.log) > /dev/null \
 		|| { tail -30 $(TILE_BUILD)/logs/abstract_$*.log; exit 1; }
 

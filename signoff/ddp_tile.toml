@@ -1,5 +1,5 @@
 # Chambal-DDP tile partition
-include = "signoff/ddp_tile.limits.toml"
+include = ["signoff/ddp_tile.limits.toml", "signoff/ddp_tile_stream$grade.toml"]
 design = "designs/ddp_tile.json"
 name = "ddp_tile$grade"
 
@@ -31,13 +31,9 @@ vars = { DDP_MODE = "shift", DDP_GRADE = "$grade" }
 [power]
 workload = "+test=workload +period_ns=$bench_period_ns"
 
-# Port budgets, derived in the SDC from the top's floorplan
-[[timing.port]]
-name = ["west_*", "east_*"]
-modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.60]
-
+# Port budgets, derived in the SDC (Port budgets) from the top's floorplan.
+# The stream's depend on the grade's period and stand in
+# signoff/ddp_tile_stream$grade.toml.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

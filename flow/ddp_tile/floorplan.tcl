@@ -29,8 +29,9 @@ proc port_names {pattern} {
 }
 
 # Place the stream pins
-# West and east pins share their y offsets, so that abutted tiles meet pin to
-# pin with no wire between them.
+# West and east pins share their y offsets, so that in the macro each stream
+# link runs straight across the 9.936 um channel between two tiles, from a
+# tile's east pin to the matching west pin of its neighbour.
 set stream_pitch 0.576
 set stream_ports [port_names west_*]
 set stream_span [expr {([llength $stream_ports] - 1) * $stream_pitch}]
