@@ -83,15 +83,16 @@ set_load 4 $data_outputs
 # tile k's east pins face tile k+1's west pins across it at the same offsets.
 # At the slow corner the part of such a link that lies outside both tiles is:
 # - one repair buffer in the channel with the route across it, 45 ps. The
-#   macro's edge buffers that drive tile 0's west pins take up to 40.9 ps with
-#   their wire, and the route across the channel alone takes under 1 ps;
+#   macro's edge buffers that drive the tiles' stream inputs take up to 41.1 ps
+#   with their wire, and the route across the channel alone takes under 1 ps;
 # - the skew between the clock pins of the two tiles, 40 ps: the latest late
 #   arrival at one pin less the earliest early arrival at the other, with no
 #   credit for the part of the trunk that the two share. The 5% derates on the
 #   trunk, about 200 ps from the clk pin to a tile's clock pin, spread one
 #   pin's arrivals by up to 27 ps, and the trunk's routing can move one tile's
 #   pin against its neighbour's by up to 10 ps from one layout to the next.
-# That is 85 ps in all.
+# That is 85 ps in all. make check-stream measures the skew, the buffers and
+# the routes on the routed top of the grade against these figures.
 # At the macro's west edge a stream input passes one such buffer from the
 # macro pin, whose budget is 350 ps, so it arrives at 395 ps, rounded up to
 # 400 ps. Inside the macro the input arrives at the same 400 ps if the

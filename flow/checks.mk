@@ -1,6 +1,6 @@
 # Checks beyond sign-off
 
-.PHONY: checks check-skew clock-breakdown check-flat check-slvt check-xprop check-scan check-clock-slew
+.PHONY: checks check-skew clock-breakdown check-flat check-stream check-slvt check-xprop check-scan check-clock-slew
 
 # Macro whose routed views the checks, models and hand-off read: the frozen
 # top, or its ECO with MACRO=ddp_eco1 on the command line
@@ -35,7 +35,7 @@ flat_env = FLAT_TOP=ddp DDP_MODE=$(1) LIB_FILES="$(2)" FAST_LIB_FILES="$(3)" MAC
 progress = 2>&1 | tee $(2) | grep --line-buffered -E '^($(1)|flat):|Error|ERROR' \
 	|| { echo "$(1): FAIL, see $(2)"; exit 1; }
 
-checks: check-skew check-flat check-slvt check-xprop check-scan check-clock-slew check-models check-pins check-outline abutment
+checks: check-skew check-flat check-stream check-slvt check-xprop check-scan check-clock-slew check-models check-pins check-outline abutment
 
 # Insertion and skew of clk over both levels, flat at the slow corner
 check-skew: | $(LIBS_SS)
@@ -53,6 +53,29 @@ clock-breakdown: | $(LIBS_SS)
 	$(call flat_env,func,$(LIBS_SS),) SKEW_REPORT=$(CHECKS_BUILD)/skew/sinks.txt \
 	$(call run_layout,scripts/clock_breakdown.tcl,$(CHECKS_BUILD)/skew/breakdown.log) \
 	$(call progress,clock-breakdown,$(CHECKS_BUILD)/skew/breakdown.out)
+
+# Links of the voxel stream between neighbouring tiles, against what the
+# tile's stream budgets take for them (constraints/ddp_tile.sdc, Port
+# budgets): at SS, 40 ps of skew between the tiles' clock pins and 45 ps for a
+# buffer with the route across the channel; at FF, 30 ps of skew
+STREAM_SETUP_SKEW := 40
+STREAM_BUFFER_ROUTE := 45
+STREAM_HOLD_SKEW := 30
+stream_env = LIB_FILES="$(LIBS_$(1))" MACRO_LIB_FILES="$(TILE_ABSTRACT)/ddp_tile_$(1).lib $(CHECK_SRAM_LIB)" \
+	NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_TOP_SPEF) SDC_FILE=$(FLAT_SDC) CORNER=$(1)
+
+check-stream: | $(LIBS_SS) $(LIBS_FF)
+	@rm -rf $(CHECKS_BUILD)/stream && mkdir -p $(CHECKS_BUILD)/stream
+	@echo "check-stream: $(FLAT_TOP_NETLIST) with the tile's views"
+	$(call stream_env,SS) STREAM_SKEW_LIMIT=$(STREAM_SETUP_SKEW) STREAM_BUFFER_LIMIT=$(STREAM_BUFFER_ROUTE) \
+	$(call run_layout,scripts/stream_links.tcl,$(CHECKS_BUILD)/stream/SS.log) \
+	$(call progress,stream-links,$(CHECKS_BUILD)/stream/SS.out)
+	$(call stream_env,FF) STREAM_SKEW_LIMIT=$(STREAM_HOLD_SKEW) \
+	$(call run_layout,scripts/stream_links.tcl,$(CHECKS_BUILD)/stream/FF.log) \
+	$(call progress,stream-links,$(CHECKS_BUILD)/stream/FF.out)
+	@grep -q '^stream-links: PASS at SS' $(CHECKS_BUILD)/stream/SS.out && grep -q '^stream-links: PASS at FF' $(CHECKS_BUILD)/stream/FF.out \
+		|| { echo "check-stream: FAIL, see $(CHECKS_BUILD)/stream"; exit 1; }
+	@echo "check-stream: PASS"
 
 # Flat setup and hold in both modes at the slow and fast corners
 check-flat: | $(LIBS_SS) $(LIBS_FF)
