@@ -56,6 +56,15 @@ proc arrival {pin bound edge} {
     return $value
 }
 
+# Late delay from one pin to another, the larger of rise and fall
+proc late_delay {from to} {
+    set delays {}
+    foreach edge {rise fall} {
+        lappend delays [expr {[arrival $to max $edge] - [arrival $from max $edge]}]
+    }
+    return [tcl::mathfunc::max {*}$delays]
+}
+
 proc tile_pin {tile name} {
     set pin [get_pins -of_objects $tile -filter "name == $name"]
     if {[llength $pin] != 1} {
@@ -126,12 +135,10 @@ foreach tile $tiles {
         if {[get_full_name $driver] ne [get_full_name $from]} {
             incr cells_on_links
         }
-        foreach edge {rise fall} {
-            set route [expr {[arrival $to max $edge] - [arrival $from max $edge]}]
-            if {$route > $worst_route} {
-                set worst_route $route
-                set worst_link "[get_full_name $from] to [get_full_name $to]"
-            }
+        set route [late_delay $from $to]
+        if {$route > $worst_route} {
+            set worst_route $route
+            set worst_link "[get_full_name $from] to [get_full_name $to]"
         }
         incr links
     }
@@ -164,12 +171,10 @@ foreach tile $tiles {
         if {[llength $inputs] != 1} {
             error "stream-links: [get_full_name $cell] on a stream input is no buffer"
         }
-        foreach edge {rise fall} {
-            set delay [expr {[arrival $pin max $edge] - [arrival $inputs max $edge]}]
-            if {$delay > $worst_buffer} {
-                set worst_buffer $delay
-                set worst_cell "[get_full_name $cell] ([get_property $cell ref_name])"
-            }
+        set delay [late_delay $inputs $pin]
+        if {$delay > $worst_buffer} {
+            set worst_buffer $delay
+            set worst_cell "[get_full_name $cell] ([get_property $cell ref_name])"
         }
         incr buffers
     }
