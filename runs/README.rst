@@ -280,6 +280,28 @@ Each record gives the cause, the fix and the figures before and after.
      - 0
      - 0
      - 8,196.8 and 8,360.8 um2 of cells
+   * - ``r16_stream_budgets``
+     - e1a4e13, 3c1bc47
+     - tile, 1.0 GHz and 1.2 GHz
+     - record and release runs with the stream budgets derived from the
+       channels, on release 1.3's layouts, from a fresh clone
+     - +67.6 and +52.7 ps
+     - 0
+     - +11.9 and +8.5 ps
+     - 0
+     - 0
+     - 2,765.5 and 2,808.1 um2 of cells
+   * - ``r16_stream_budgets``
+     - e1a4e13 (1.2 GHz), 3c1bc47 (1.0 GHz)
+     - top, 1.0 GHz and 1.2 GHz
+     - record runs on the same build; the first 1.0 GHz run failed rebuilt
+       (the pattern took revision 2's models)
+     - +98.2 and +55.9 ps
+     - 0
+     - +6.1 and +11.0 ps
+     - 0
+     - 0
+     - 8,194.7 and 8,358.4 um2 of cells
 
 The pictures ``ddp_layout.png`` (top) and ``ddp_tile_layout.png`` (tile) are
 from the routed layouts of run ``r13_clock``, and ``ddp-1200_layout.png`` and

@@ -120,7 +120,7 @@ ddp_tile-1200,core_area_um2,4441.65
 ddp_tile-1200,die_area_um2,4735.58
 ddp_tile-1200,excepted_endpoints,0
 ddp_tile-1200,exceptions,2
-ddp_tile-1200,hold_slack_ns,0.013259
+ddp_tile-1200,hold_slack_ns,0.008479
 ddp_tile-1200,period_ns,0.833
 ddp_tile-1200,power_mw,12.2213
 ddp_tile-1200,setup_slack_ns,0.052684
