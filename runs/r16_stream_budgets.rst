@@ -178,6 +178,16 @@ the levels check reading the tile's new reports. Their figures equal release
 163.0 / 190.7 mW, IR 1.08 / 1.30%. The 1.2 GHz run's ``make checks`` then
 passed, ``check-stream`` among them.
 
+Each grade's ``make signoff`` then built ECO 1 on the same top and ran its
+record sign-off at 3c1bc47: ``ddp_eco1`` and ``ddp_eco1-1200`` gave SIGNOFF
+PASS (30 checks each; lock not applicable in that folder, record not with
+``--record``), with the figures of the working-build runs of 58750f2
+(``runs/r15_eco1.rst``): 39 / 40 cells added, 16 / 14 removed, none moved,
+137 / 135 nets rerouted, setup +98.2 / +55.9 ps and hold +6.1 / +11.0 ps.
+``make eco1-checks`` passed after each. The whole ``make signoff
+GRADE=1200`` took 192 min 20 s with the 1.0 GHz one beside it, and the
+1.0 GHz grade's steps from the top's second start 137 min 5 s.
+
 The top's rebuilt check
 -----------------------
 
