@@ -198,7 +198,9 @@ The 1.0 GHz top's record run in the same clone failed its rebuilt check::
 The pattern ``handoff/ddp${grade}_*.lib`` also takes revision 2's models,
 committed with ECO 1 after the top's last full sign-off at 1.0 GHz. Commit
 3c1bc47 names the three corners one by one; ``--only rebuilt`` then passes 5
-of 5, and the top's run was started again on that commit. The 1.2 GHz
+of 5. The clone was brought to that commit (``git pull``; the 1.2 GHz run,
+whose pattern was not affected, went on) and the 1.0 GHz top's run was started
+again, followed by ``make checks`` and ``make eco1-signoff``. The 1.2 GHz
 pattern takes only its own three models.
 
 What stays open
