@@ -188,6 +188,30 @@ PASS (30 checks each; lock not applicable in that folder, record not with
 GRADE=1200`` took 192 min 20 s with the 1.0 GHz one beside it, and the
 1.0 GHz grade's steps from the top's second start 137 min 5 s.
 
+The second clone then ran the top's release runs at 3c1bc47 on the same
+build, side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Checks
+     - Time
+   * - ``ddp`` release
+     - SIGNOFF PASS, ``"release": true``, period 1 ns
+     - 32 (lock 2 of 2, record 24 of 24, rebuilt 5 of 5, faults 5 of 5)
+     - 60 min 5 s
+   * - ``ddp-1200`` release
+     - SIGNOFF PASS, ``"release": true``, period 0.833 ns
+     - 32 (lock 2 of 2, record 24 of 24, rebuilt 5 of 5, faults 5 of 5)
+     - 60 min 43 s
+
+Release 1.3.1 is commit 3c1bc47: the layouts and hand-off views of release
+1.3, with the tile's stream budgets derived from the channels and the grade,
+and both levels of both grades signed off with them in release runs.
+ECO 1's ``--release`` runs were not made in this session.
+
 The top's rebuilt check
 -----------------------
 
