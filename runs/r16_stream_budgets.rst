@@ -210,7 +210,10 @@ build, side by side:
 Release 1.3.1 is commit 3c1bc47: the layouts and hand-off views of release
 1.3, with the tile's stream budgets derived from the channels and the grade,
 and both levels of both grades signed off with them in release runs.
-ECO 1's ``--release`` runs were not made in this session.
+ECO 1's ``--release`` runs followed on the same build, side by side:
+``ddp_eco1`` and ``ddp_eco1-1200`` gave SIGNOFF PASS with ``"release": true``
+(32 checks each, lock 2 of 2 and record 24 of 24 included; 71 min 35 s and
+72 min 8 s).
 
 The top's rebuilt check
 -----------------------
